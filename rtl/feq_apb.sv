@@ -44,13 +44,12 @@ module feq_apb (
   localparam logic [31:0] ID_VALUE         = 32'h4645_5131;
   localparam logic [3:0]  IRQ_ENABLE_RESET = 4'hF;
 
-  logic       setup;
+  logic       start;
   logic       complete;
   logic [2:0] index;
   logic       mapped;
   logic       is_local;
 
-  assign setup    = psel && !penable;
   assign complete = psel && penable && pready;
   assign index    = paddr[4:2];
   assign mapped   = (paddr[11:5] == 7'd0);
@@ -154,7 +153,10 @@ module feq_apb (
   logic        core_start;
   logic        can_issue;
 
-  assign core_start = setup && mapped && !is_local;
+  // An access is started from psel rather than from the setup phase, so an
+  // access that began while prst was still asserted waits instead of hanging.
+  assign start      = psel && !pready && (core_state == CORE_IDLE);
+  assign core_start = start && mapped && !is_local;
 
   // A new request waits for the acknowledge of the previous one to fall
   assign can_issue = !core_in_reset && !ack_sync;
@@ -174,9 +176,11 @@ module feq_apb (
     end else begin
       case (core_state)
         CORE_IDLE : begin
-          if (core_start && !core_in_reset) begin
-            core_state <= can_issue ? CORE_WAITING : CORE_PENDING;
-            req        <= can_issue;
+          if (core_start && can_issue) begin
+            core_state <= CORE_WAITING;
+            req        <= 1'b1;
+          end else if (core_start && !core_in_reset) begin
+            core_state <= CORE_PENDING;
           end
         end
         CORE_PENDING : begin
@@ -210,7 +214,7 @@ module feq_apb (
   logic        core_done;
   logic [31:0] local_rdata;
 
-  assign local_done = setup && (!mapped || is_local);
+  assign local_done = start && (!mapped || is_local);
   assign core_abort = core_in_reset && (core_start || (core_state != CORE_IDLE));
   assign core_done  = (core_state == CORE_WAITING) && ack_sync && !core_in_reset;
 
