@@ -13,6 +13,7 @@ module feq_sram_256x64 (
 );
 
   logic [63:0] macro_rdata;
+  logic        read_done;
 
   fakeram_256x64 u_ram (
     .clk     (clk),
@@ -24,9 +25,16 @@ module feq_sram_256x64 (
   );
 
   // Register the macro output before any logic, to keep the macro access
-  // time out of the datapath cycles.
+  // time out of the datapath cycles. The register loads only after a read,
+  // so it holds its word otherwise and sits behind an inferred clock gate.
   always_ff @(posedge clk) begin
-    rdata <= macro_rdata;
+    read_done <= ce & ~we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      rdata <= macro_rdata;
+    end
   end
 
 endmodule
