@@ -9,8 +9,9 @@ Mitchell-FEQ interface
 1. Ports
 ========
 
-Every input is sampled, and every output driven, by a register at the pin.
-The streams are AXI4-Stream: a beat transfers on a rising ``clk`` edge where
+Every stream input is sampled, and every output driven, by a register at the
+pin. The APB inputs are decoded directly into the registered APB outputs,
+which the 5 ns budget allows. The streams are AXI4-Stream: a beat transfers on a rising ``clk`` edge where
 valid and ready are both high, and a source holds its beat until it
 transfers.
 
@@ -108,7 +109,10 @@ with no wait state. Core registers are in the ``clk`` domain and answer after
 a handshake of at most 8 ``pclk`` cycles. While ``rst_n`` is low, as seen in
 the ``pclk`` domain, an access to a core register completes at once with
 ``pslverr`` and has no effect. An access to an unmapped address completes
-with ``pslverr``. Writes to read-only registers are ignored.
+with ``pslverr``. Writes to read-only registers are ignored. An access in
+the cycles after ``rst_n`` rises ends with ``pslverr`` until the release has
+reached ``pclk`` (at most 4 ``pclk`` cycles). ``paddr[1:0]`` is ignored and
+unused register bits read as 0.
 
 .. table:: Register map
 
@@ -156,8 +160,9 @@ below.
    write of 1 clears it
    ``CONTROL`` written while a burst waits for a table  The new TABLE_WAIT applies from the next wait
    Core register access while ``rst_n`` is low          ``pslverr`` at once, no effect, no late write
-   Core register access when ``rst_n`` falls during it  ``pslverr``; a write may or may not have landed
-                                                        before the reset, and ``CONTROL`` is reset
+   Core register access when ``rst_n`` falls during it  ``pslverr`` if the reset reaches ``pclk`` before the
+                                                        acknowledge, else a normal end; either way
+                                                        ``CONTROL`` is reset, and no write lands after it
    ``rst_n`` alone during a burst                       Beats in flight are lost; the input and the
                                                         loader wait for the next ``first`` flag
    ``presetn`` alone during traffic                     The datapath runs on; events while ``presetn``

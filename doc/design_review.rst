@@ -1,0 +1,83 @@
+.. ====================================================================
+.. design_review.rst   Findings against the plan and their cover
+.. ====================================================================
+
+==============================
+Mitchell-FEQ design review
+==============================
+
+1. Findings
+===========
+
+The plan was read against the requirements for faults in normal operation,
+at limits, on errors and across mode changes, and its area, timing, latency
+and power budgets were recomputed. Each finding below was shown with a
+concrete failing case. The table gives the case, its severity, the fix that
+the specification now carries, and the test or run that covers it.
+
+.. table:: Findings of the first review
+
+   ====  ========  ====================================================  ====================================================  ==============================================
+   ID    Severity  Failing case                                          Fix                                                   Covered by
+   ====  ========  ====================================================  ====================================================  ==============================================
+   R1    high      At 4 bits a subcarrier the input, equalizer,           Precision scaled with the load after equalization,    Power script on the full, partial and idle
+                   rotator and estimator switch as at full load, so      operand isolation of unused subcarriers and of LLR    runs, on the synthesized and the final netlist
+                   partial load stays near 79% of full                   slices above the load, unit clock gates
+   R2    high      A per-symbol flush costs a 513th beat and the         A symbol never needs more than 512 beats (10,240      Bench run ``long`` (64 symbols, one pilot,
+                   output falls behind                                   LLRs at most), so the flush costs no lag. The         1,023 subcarriers at 10 bits), latency held
+                                                                         packer has one beat of buffering for it               for every symbol
+   R3    high      A table late by one cycle stalls the input or is      Ready flag per macro. A burst flips onto a table      Bench runs ``short`` and ``short_gaps``
+                   discarded                                             still loading and stalls only on an unfinished macro
+   R4    high      A wrong or missing table hangs both streams           Table IDs and rules 1 to 4 of specification section   Bench run ``tables``
+                                                                         4.3; neither stream waits on the other without a
+                                                                         bound
+   R5    high      Flops behind closed clock gates keep stale state      The synchronized reset forces every gate open and     Bench run ``resets``
+                   after a reset, and a registered ready counts a beat   closes the stream ports in the same cycle
+                   that the block drops
+   R6    medium    Crossings invent events or land writes after a        Receivers track the synchronizer output while either  Bench run ``resets``
+                   reset of one side                                     side is in reset and for three cycles after; an
+                                                                         aborted request is withdrawn; 40 ns minimum resets
+   R7    medium    The angle of the total is biased when the pilots      Common phase at the centroid from theta_lo and        Bench run ``notch``, model test of the
+                   are not symmetric (1.4 degrees with a notch)          delta                                                 residual phase
+   R8    medium    Table macro pins faced away from the loader, and      Row T0, channel, T2, T1, channel, T3 of about         Floorplan check in CI, placed timing of the
+                   the row did not fit                                   101 um, pins facing the channels                      table read path
+   R9    low       The estimator could read the next table's pilot       Constants stored per bank, every symbol carries       Bench run ``alternate``
+                   constants                                             its bank
+   R10   low       The cell budget did not add up                        Rebalanced to 50,000 cells counted in the             Cell count of the first synthesis, recorded
+                                                                         synthesized netlist                                   under runs/
+   ====  ========  ====================================================  ====================================================  ==============================================
+
+2. Findings of the second review
+================================
+
+A second reading of the plan found the cases below. Each was worked through
+the specification as it now stands.
+
+.. table:: Findings of the second review
+
+   ====  ========  ====================================================  ====================================================  ==============================================
+   ID    Severity  Failing case                                          Fix                                                   Covered by
+   ====  ========  ====================================================  ====================================================  ==============================================
+   S1    high      Without table IDs one late or missing table makes     Each table and burst carries a 4-bit table ID. An     Bench run ``tables`` (late, missing, stale and
+                   every later burst drop the next burst's table, and    older shadow table is discarded, a newer one kept,    wrong-terminal tables), model tests of the
+                   a late update of the active terminal's table is       and a burst waits up to ``TABLE_WAIT`` cycles for a   table rules
+                   silently skipped                                      table still to come
+   S2    high      Clearing low equalizer operand bits destroys weak     The equalizer keeps full 12 x 12-bit products at      Model tests of the arithmetic, bench runs
+                   subcarriers (+12 becomes 0) and breaks the 12-bit     every load. Precision is cut only in the rotator,     ``partial`` and ``workload``
+                   multiply                                              after equalization, where the amplitude is known
+   S3    high      LLRs left in the packer at a symbol end leave with    Flush at every symbol end, marked by                  Bench runs ``workload``, ``long`` and
+                   the next symbol (615 cycles), and waiting for an      ``llr_user[4]``; latency measured for every symbol    ``short``
+                   FFT pause has no bound; the latency was measured
+                   only at ``llr_last``
+   S4    high      An asynchronously asserted reset can drop a ready     Both edges of each reset are synchronized, and the    Bench run ``resets``; the reset crossing is
+                   or valid inside the neighbour's setup window          one synchronized signal closes the ports              listed in the sign-off configuration
+   S5    high      After a reset in mid-table the MAC's held word is     ``first`` flags on both streams; after a reset the    Bench run ``resets`` (reset while a table and a
+                   written at address 0 and a partial table is used      input and the loader discard until the next flag      burst are in flight)
+   S6    medium    With every pilot in the upper half the common         The angle of the half that has pilots is the common   Bench run ``notch``, model test
+                   phase is lost                                         phase, and the slope is zero
+   ====  ========  ====================================================  ====================================================  ==============================================
+
+The second review's count of the cells that switch at every load (28,000 of
+50,000, not 80%) was taken into the power plan. The partial-load limit now
+rests on the demapper, packer and rotator savings, and on gating, and is
+measured on the netlist.
