@@ -126,7 +126,7 @@ unused register bits read as 0.
                                                           8 active valid, 12:9 shadow terminal,
                                                           16:13 shadow table ID, 18:17 shadow state
                                                           (0 empty, 1 loading, 2 complete)
-   0x00C    ``BURSTS``      RO      clk     0x00000000    31:0 bursts whose last symbol was accepted
+   0x00C    ``BURSTS``      RO      clk     0x00000000    31:0 bursts that ended and were not dropped
    0x010    ``DROPS``       RO      clk     0x00000000    15:0 bursts dropped, whole or in part
    0x014    ``ERROR``       RW1C    pclk    0x00000000    0 burst_dropped, 1 table_malformed,
                                                           2 table_discarded, 3 framing

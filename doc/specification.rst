@@ -214,7 +214,15 @@ Every dropped burst raises ``burst_dropped`` and counts in ``DROPS``.
 A burst may flip onto a table that is still loading. The input then stalls
 only while the macro that the next beat reads is not ready, so a burst can
 start as soon as the first 256 words of its table are in. If that table
-turns out malformed, the burst is dropped from its current symbol on.
+turns out malformed, the burst is dropped from its current symbol on, and
+the active bank then holds no table.
+
+The MAC must keep the IDs of the active table, the shadow table and the next
+table in the stream distinct, which the counting IDs do. A malformed table is
+an error of the MAC. When bursts meet one while it is still loading, whether
+they are dropped and which events are raised depends on the timing. Both
+streams keep moving in every case, and the next well-formed table that is in
+time is used normally.
 
 Between bursts whose tables are in time, the input accepts the first beat of
 the next burst at most 4 cycles after the last beat of the previous one.
@@ -282,17 +290,23 @@ For each symbol the estimator sums the equalized pilots of the lower half
 are exact. It then takes the angle of each sum by the CORDIC vectoring below,
 in units of 1/65536 of a turn.
 
-The angle vec(x, y) is computed as follows.
+The angle vec(x, y) is computed as follows. The sums are first normalized,
+so that small sums keep their precision through the shifts, and the angle is
+kept with four extra bits until the end.
 
 1. If x = 0 and y = 0, the angle is 0.
-2. If x < 0, then x and y are negated and a = 32768. Otherwise a = 0.
-3. For i = 0 to 13: if y >= 0, then (x, y, a) becomes
+2. Let e be the largest integer with abs(x) * 2^e < 2^21 and
+   abs(y) * 2^e < 2^21. Then x = x * 2^e and y = y * 2^e.
+3. If x < 0, then x and y are negated and a = 2^19. Otherwise a = 0.
+4. For i = 0 to 15: if y >= 0, then (x, y, a) becomes
    (x + (y >>> i), y - (x >>> i), a + A[i]), else
    (x - (y >>> i), y + (x >>> i), a - A[i]).
-4. The angle is wrap(a, 16).
+5. The angle is wrap(floor((a + 8) / 16), 16).
 
-A[i] = floor(65536 * atan(2^-i) / (2 pi) + 0.5), which is 8192, 4836, 2555,
-1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1.
+A[i] = floor(2^20 * atan(2^-i) / (2 pi) + 0.5), in 2^-20 turn. The values
+are 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81,
+41, 20, 10, 5. The error is below 1 LSB of the 16-bit angle. The registers
+need 24 bits, because the gain of the iterations is 1.647.
 
 With theta_lo = vec(S_lo) and theta_hi = vec(S_hi), and the constants of the
 symbol's bank, the common phase phi (1/65536 turn, at the pilot centroid) and
@@ -364,11 +378,16 @@ subcarriers give no LLRs, so their rotator output is not defined.
 A subcarrier with load b carries m_I = ceil(b / 2) bits on the I axis and
 m_Q = floor(b / 2) on the Q axis, so an odd load puts its extra bit on I.
 Each axis with m bits is a Gray-coded PAM of M = 2^m levels, level t
-(t = 0 to M-1) at L(t) = (2t + 1) * 2^(11-m) - 2048, with label
-g(t) = t XOR (t >>> 1). BPSK uses the I axis alone with m = 1.
+(t = 0 to M-1) at L(t) = (2t + 1) * 2^(10-m) - 1024, with label
+g(t) = t XOR (t >>> 1). BPSK uses the I axis alone with m = 1. The outer
+levels lie near +-1024, half the sample range, so that the corner of a
+1024-QAM constellation (magnitude 1,403) is not clipped by the equalizer's
+12-bit saturation at any residual phase. The MAC scales the coefficients to
+this level.
 
-For the axis value y (I' or Q') the nearest level is t* = (y + 2048) >>>
-(12 - m). For each bit j of the label, from j = m-1 (the MSB) down to 0:
+For the axis value y (I' or Q') the nearest level is
+t* = min(M - 1, max(0, (y + 1024) >>> (11 - m))). For each bit j of the
+label, from j = m-1 (the MSB) down to 0:
 
 1. u = t* + 2^j and B = u with its low j+1 bits cleared. The run of levels
    that shares bit j of g(t*) ends at t_lo = B - 2^j - 1 below and at
@@ -377,7 +396,7 @@ For the axis value y (I' or Q') the nearest level is t* = (y + 2048) >>>
    t_lo when 2y < L(t_lo) + L(t_hi), else t_hi.
 3. D = (y - L(t'))^2 - (y - L(t*))^2, which is never negative.
 4. LLR = +V when bit j of g(t*) is 0 and -V when it is 1, with
-   V = min(15, floor((D * (scale + 1) + 2^(23-2m)) / 2^(24-2m))).
+   V = min(15, floor((D * (scale + 1) + 2^(21-2m)) / 2^(22-2m))).
 
 A positive LLR favours bit 0. A received point on a level gives an LLR of
 magnitude scale + 1 on its least protected bit.

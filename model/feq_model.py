@@ -2,6 +2,7 @@
 # feq_model.py   Bit-exact reference model of Mitchell-FEQ
 # ======================================================================
 
+import math
 from collections import deque
 from dataclasses import dataclass, field
 
@@ -74,7 +75,8 @@ def equalize(i, q, coef_i, coef_q, load):
 # Pilot estimator
 # ----------------------------------------------------------------------
 
-CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
+CORDIC_ANGLES = tuple(math.floor(2**20 * math.atan(2.0**-i) / (2 * math.pi) + 0.5) for i in range(16))
+CORDIC_RANGE = 1 << 21
 
 
 def vectoring(x, y):
@@ -82,17 +84,20 @@ def vectoring(x, y):
     y = int(y)
     if x == 0 and y == 0:
         return 0
+    while abs(x) * 2 < CORDIC_RANGE and abs(y) * 2 < CORDIC_RANGE:
+        x *= 2
+        y *= 2
     angle = 0
     if x < 0:
         x = -x
         y = -y
-        angle = 32768
+        angle = 1 << 19
     for i, step in enumerate(CORDIC_ANGLES):
         if y >= 0:
             x, y, angle = x + (y >> i), y - (x >> i), angle + step
         else:
             x, y, angle = x - (y >> i), y + (x >> i), angle - step
-    return wrap(angle, 16)
+    return wrap((angle + 8) >> 4, 16)
 
 
 @dataclass(frozen=True)
@@ -212,7 +217,7 @@ def axis_bits(load):
 
 
 def level(t, m):
-    return ((2 * t + 1) << (11 - m)) - 2048
+    return ((2 * t + 1) << (10 - m)) - 1024
 
 
 def gray(t):
@@ -226,7 +231,7 @@ def demap_axis(y, m, scale):
     scale = np.broadcast_to(np.asarray(scale, dtype=np.int64), y.shape)
     shift_m = np.maximum(m, 1)
     top = (1 << m) - 1
-    nearest = (y + 2048) >> (12 - m)
+    nearest = np.clip((y + 1024) >> (11 - m), 0, top)
     label = gray(nearest)
     llr = np.zeros(y.shape + (5,), dtype=np.int64)
 
@@ -243,7 +248,7 @@ def demap_axis(y, m, scale):
         pick_lo = np.where(lo_ok & hi_ok, 2 * y < level_lo + level_hi, lo_ok)
         other = np.where(pick_lo, level_lo, level_hi)
         distance = (y - other) ** 2 - (y - level(nearest, shift_m)) ** 2
-        value = np.minimum(15, (distance * (scale + 1) + (1 << (23 - 2 * shift_m))) >> (24 - 2 * shift_m))
+        value = np.minimum(15, (distance * (scale + 1) + (1 << (21 - 2 * shift_m))) >> (22 - 2 * shift_m))
         bit = (label >> j) & 1
         llr[..., j] = np.where(active, np.where(bit == 1, -value, value), 0)
     return llr
@@ -559,7 +564,8 @@ class FeqModel:
             symbol = []
             if last_symbol:
                 burst.ended = True
-                self.burst_count = wrap(self.burst_count + 1, 32)
+                if not burst.dropped:
+                    self.burst_count = wrap(self.burst_count + 1, 32)
                 burst = None
 
         self._shadow(False)

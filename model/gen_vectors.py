@@ -46,12 +46,12 @@ class Profile:
 
 
 def make_channel(rng):
-    # The magnitude is kept at 0.52 to 0.71 (AGC back-off) because a
-    # 1024-QAM corner point at unit gain would clip the 12-bit input.
+    # The magnitude stays within 0.6 to 1.4, so a 1024-QAM corner (1,403)
+    # fits the 12-bit input and every coefficient fits 12 bits.
     f1, f2 = rng.uniform(0.5, 3.0), rng.uniform(3.0, 8.0)
     p1, p2, p3 = rng.uniform(0, 2 * np.pi, 3)
-    magnitude = 0.615 * (1 + 0.12 * np.sin(2 * np.pi * f1 * SUBCARRIER / SUBCARRIERS + p1)
-                         + 0.04 * np.sin(2 * np.pi * f2 * SUBCARRIER / SUBCARRIERS + p2))
+    magnitude = 1.0 * (1 + 0.3 * np.sin(2 * np.pi * f1 * SUBCARRIER / SUBCARRIERS + p1)
+                         + 0.08 * np.sin(2 * np.pi * f2 * SUBCARRIER / SUBCARRIERS + p2))
     delay = rng.uniform(-2.0, 2.0)
     phase = (rng.uniform(-np.pi, np.pi) + 2 * np.pi * delay * SUBCARRIER / SUBCARRIERS
              + 0.3 * np.sin(2 * np.pi * rng.uniform(0.5, 2.0) * SUBCARRIER / SUBCARRIERS + p3))
@@ -444,17 +444,14 @@ def main():
         ("r2_long", [case_r2_long()], (0, 0, 1)),
         ("r3_short", [case_r3_short()], (0, 0, 16)),
         ("r4_tables", [case_r4_tables()],
-         (dropped | ERROR_TABLE_MALFORMED | ERROR_TABLE_DISCARDED, 3, 12)),
+         (dropped | ERROR_TABLE_MALFORMED | ERROR_TABLE_DISCARDED, 3, 9)),
         ("r7_notch", [case_r7_notch()], (0, 0, 3)),
         ("r9_alternate", [case_r9_alternate()], (0, 0, 8)),
         ("resets", case_resets(), (0, 0, 3)),
         ("framing", [case_framing()], (dropped | ERROR_FRAMING, 3, 3)),
     ]
 
-    # The equalizer saturates at 12 bits before the phase is removed, so at
-    # the 20 and 31 degree phases of r7_notch the 1024-QAM corners clip and
-    # a few percent of the hard decisions are wrong.
-    limits = {"r7_notch": 0.05}
+    limits = {}
 
     for name, segments, expect in cases:
         ratio = write_case(name, segments, expect, model)

@@ -95,7 +95,7 @@ def test_equalizer_rounding():
 # ----------------------------------------------------------------------
 
 def test_cordic_angle_table():
-    computed = [math.floor(TURN * math.atan(2.0 ** -i) / (2 * math.pi) + 0.5) for i in range(14)]
+    computed = [math.floor(2**20 * math.atan(2.0 ** -i) / (2 * math.pi) + 0.5) for i in range(16)]
     assert list(CORDIC_ANGLES) == computed
 
 
@@ -252,7 +252,7 @@ def brute_force_axis(y, m, scale):
     for j in range(m):
         bit = (gray(t) >> j) & 1
         raw = distance[:, bit == 1].min(axis=1) - distance[:, bit == 0].min(axis=1)
-        value = np.minimum(15, (np.abs(raw) * (scale + 1) + (1 << (23 - 2 * m))) >> (24 - 2 * m))
+        value = np.minimum(15, (np.abs(raw) * (scale + 1) + (1 << (21 - 2 * m))) >> (22 - 2 * m))
         llr[:, j] = np.sign(raw) * value
     return llr
 
@@ -287,7 +287,7 @@ def test_demapper_two_dimensional_order():
             for slot in range(load):
                 m = m_i if slot < m_i else m_q
                 raw = distance[labels[:, slot] == 1].min() - distance[labels[:, slot] == 0].min()
-                value = min(15, (abs(int(raw)) * (int(scale[n]) + 1) + (1 << (23 - 2 * m))) >> (24 - 2 * m))
+                value = min(15, (abs(int(raw)) * (int(scale[n]) + 1) + (1 << (21 - 2 * m))) >> (22 - 2 * m))
                 assert llrs[n, slot] == np.sign(raw) * value
 
 
@@ -448,7 +448,7 @@ def test_stray_beats_before_first():
     assert len(result.symbols) == 1
 
 
-def test_dropped_burst_counts_in_bursts():
+def test_dropped_burst_not_in_bursts():
     result = run(burst(1, 0) + burst(2, 5, 2), table(1, 0))
-    assert (result.drops, result.burst_count) == (1, 2)
+    assert (result.drops, result.burst_count) == (1, 1)
     assert result.llr_beats[-1][1] == 1
