@@ -75,9 +75,16 @@ the specification as it now stands.
                    written at address 0 and a partial table is used      input and the loader discard until the next flag      burst are in flight)
    S6    medium    With every pilot in the upper half the common         The angle of the half that has pilots is the common   Bench run ``notch``, model test
                    phase is lost                                         phase, and the slope is zero
+   S7    medium    The 14-step CORDIC on raw sums erred by up to 30      Sums normalized to 21 bits, 16 steps, angle kept      Model test of the CORDIC against atan2
+                   LSB (0.17 degrees) for sums of 2^10 to 2^13, such     with four extra bits
+                   as a single pilot
+   S8    medium    A 1024-QAM corner (magnitude 2,806 at full scale)     Constellation levels at half scale (outer levels      Bench run ``notch`` (20 and 31 degree phases)
+                   clipped in the equalizer's 12-bit saturation above    near +-1024, corner 1,403)                            with no bit error in the model
+                   1.8 degrees of residual phase, 1.7% wrong decisions
    ====  ========  ====================================================  ====================================================  ==============================================
 
-The second review's count of the cells that switch at every load (28,000 of
+S7 and S8 were found while the reference model was written. The second
+review's count of the cells that switch at every load (28,000 of
 50,000, not 80%) was taken into the power plan. The partial-load limit now
 rests on the demapper, packer and rotator savings, and on gating, and is
 measured on the netlist.
