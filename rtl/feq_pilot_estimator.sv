@@ -1,0 +1,389 @@
+// ----------------------------------------------------------------------------
+// feq_pilot_estimator.sv
+// Pilot sums, phase and slope solve per symbol
+// ----------------------------------------------------------------------------
+
+module feq_pilot_estimator (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  // Equalized beats as they are written
+  input  logic        acc_valid,
+  input  logic [8:0]  acc_index,
+  input  logic [27:0] lane0_word,
+  input  logic [27:0] lane1_word,
+
+  // Tags of the last completed symbol
+  input  logic        symbol_bank,
+  input  logic        symbol_half,
+  input  logic        symbol_last,
+  input  logic [3:0]  symbol_terminal,
+
+  // Pilot constants of the symbol's bank
+  output logic        const_bank,
+  input  logic        const_ready,
+  input  logic [12:0] const_f,
+  input  logic [20:0] const_r,
+  input  logic [13:0] const_c,
+  input  logic        const_has_lo,
+  input  logic        const_has_hi,
+
+  // Symbol descriptor
+  output logic        sym_valid,
+  output logic        sym_half,
+  output logic [19:0] sym_a0,
+  output logic [23:0] sym_slope,
+  output logic [3:0]  sym_terminal,
+  output logic        sym_last,
+  output logic [31:0] phase_status
+);
+
+  // ==========================================================================
+  // Solve control
+  // ==========================================================================
+
+  logic       start;
+  logic       normalize;
+  logic       cordic_busy;
+  logic [3:0] iteration;
+  logic       theta_ready;
+  logic       load_delta;
+  logic       valid_delta;
+  logic       valid_product;
+  logic       valid_sum;
+  logic       valid_phase;
+  logic       valid_offset_product;
+  logic       valid_offset;
+  logic       solving;
+
+  // The solve waits here for the constants when the symbol's table was
+  // completed just before its last beat.
+  assign load_delta = theta_ready & const_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start                <= 1'b0;
+      normalize            <= 1'b0;
+      cordic_busy          <= 1'b0;
+      iteration            <= 4'd0;
+      theta_ready          <= 1'b0;
+      valid_delta          <= 1'b0;
+      valid_product        <= 1'b0;
+      valid_sum            <= 1'b0;
+      valid_phase          <= 1'b0;
+      valid_offset_product <= 1'b0;
+      valid_offset         <= 1'b0;
+      sym_valid            <= 1'b0;
+    end else begin
+      start     <= acc_valid & (acc_index == 9'd511);
+      normalize <= start;
+
+      if (normalize) begin
+        cordic_busy <= 1'b1;
+        iteration   <= 4'd0;
+      end else if (cordic_busy) begin
+        if (iteration == 4'd15)
+          cordic_busy <= 1'b0;
+        else
+          iteration <= iteration + 4'd1;
+      end
+
+      if (cordic_busy & (iteration == 4'd15))
+        theta_ready <= 1'b1;
+      else if (load_delta)
+        theta_ready <= 1'b0;
+
+      valid_delta          <= load_delta;
+      valid_product        <= valid_delta;
+      valid_sum            <= valid_product;
+      valid_phase          <= valid_sum;
+      valid_offset_product <= valid_phase;
+      valid_offset         <= valid_offset_product;
+      sym_valid            <= valid_offset;
+    end
+  end
+
+  assign solving = start | normalize | cordic_busy | theta_ready | valid_delta | valid_product | valid_sum
+                 | valid_phase | valid_offset_product | valid_offset;
+
+  assign const_bank = symbol_bank;
+
+  // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  logic gclk;
+
+  feq_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (acc_valid | solving | rst),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // ==========================================================================
+  // Pilot sums
+  // ==========================================================================
+
+  logic               pilot0;
+  logic               pilot1;
+  logic signed [12:0] add_i;
+  logic signed [12:0] add_q;
+
+  assign pilot0 = lane0_word[27:24] == 4'd15;
+  assign pilot1 = lane1_word[27:24] == 4'd15;
+  assign add_i  = (pilot0 ? 13'(signed'(lane0_word[11:0]))  : 13'sd0)
+                + (pilot1 ? 13'(signed'(lane1_word[11:0]))  : 13'sd0);
+  assign add_q  = (pilot0 ? 13'(signed'(lane0_word[23:12])) : 13'sd0)
+                + (pilot1 ? 13'(signed'(lane1_word[23:12])) : 13'sd0);
+
+  // 512 pilots of magnitude 2047 at most fit in 21 bits
+  logic signed [20:0] sum_i;
+  logic signed [20:0] sum_q;
+  logic signed [20:0] low_i;
+  logic signed [20:0] low_q;
+  logic signed [20:0] next_i;
+  logic signed [20:0] next_q;
+
+  assign next_i = (acc_index[7:0] == 8'd0) ? 21'(add_i) : sum_i + 21'(add_i);
+  assign next_q = (acc_index[7:0] == 8'd0) ? 21'(add_q) : sum_q + 21'(add_q);
+
+  always_ff @(posedge gclk) begin
+    if (acc_valid) begin
+      sum_i <= next_i;
+      sum_q <= next_q;
+    end
+    if (acc_valid & (acc_index == 9'd255)) begin
+      low_i <= next_i;
+      low_q <= next_q;
+    end
+  end
+
+  // ==========================================================================
+  // Angles
+  // ==========================================================================
+
+  logic [15:0] theta_lo;
+  logic [15:0] theta_hi;
+
+  feq_cordic u_cordic_lo (
+    .clk       (gclk),
+    .load      (start),
+    .normalize (normalize),
+    .step      (cordic_busy),
+    .iteration (iteration),
+    .x_in      (low_i),
+    .y_in      (low_q),
+    .angle     (theta_lo)
+  );
+
+  feq_cordic u_cordic_hi (
+    .clk       (gclk),
+    .load      (start),
+    .normalize (normalize),
+    .step      (cordic_busy),
+    .iteration (iteration),
+    .x_in      (sum_i),
+    .y_in      (sum_q),
+    .angle     (theta_hi)
+  );
+
+  // ==========================================================================
+  // Phase and slope
+  // ==========================================================================
+
+  // Stage 1: angle difference and the bank's constants
+  logic [15:0]        delta_theta_lo;
+  logic [15:0]        delta_theta_hi;
+  logic signed [15:0] delta;
+  logic [12:0]        delta_f;
+  logic [20:0]        delta_r;
+  logic [13:0]        delta_c;
+  logic               delta_has_lo;
+  logic               delta_has_hi;
+
+  always_ff @(posedge gclk) begin
+    if (load_delta) begin
+      delta_theta_lo <= theta_lo;
+      delta_theta_hi <= theta_hi;
+      delta          <= signed'(theta_hi - theta_lo);
+      delta_f        <= const_f;
+      delta_r        <= const_r;
+      delta_c        <= const_c;
+      delta_has_lo   <= const_has_lo;
+      delta_has_hi   <= const_has_hi;
+    end
+  end
+
+  // Stage 2: partial products, split on the angle difference
+  logic signed [7:0]  delta_high;
+  logic signed [8:0]  delta_low;
+  logic signed [21:0] f_high;
+  logic signed [21:0] f_low;
+  logic signed [29:0] r_high;
+  logic signed [29:0] r_low;
+  logic               negative_f;
+  logic               negative_r;
+  logic [15:0]        product_theta_lo;
+  logic [15:0]        product_theta_hi;
+  logic [13:0]        product_c;
+  logic               product_has_lo;
+  logic               product_has_hi;
+
+  assign delta_high = delta[15:8];
+  assign delta_low  = {1'b0, delta[7:0]};
+
+  always_ff @(posedge gclk) begin
+    if (valid_delta) begin
+      f_high           <= 22'(signed'({1'b0, delta_f}) * delta_high);
+      f_low            <= 22'(signed'({1'b0, delta_f}) * delta_low);
+      r_high           <= 30'(signed'({1'b0, delta_r}) * delta_high);
+      r_low            <= 30'(signed'({1'b0, delta_r}) * delta_low);
+      negative_f       <= delta[15] & (delta_f != 13'd0);
+      negative_r       <= delta[15] & (delta_r != 21'd0);
+      product_theta_lo <= delta_theta_lo;
+      product_theta_hi <= delta_theta_hi;
+      product_c        <= delta_c;
+      product_has_lo   <= delta_has_lo;
+      product_has_hi   <= delta_has_hi;
+    end
+  end
+
+  // Stage 3: sums with the rounding terms of rnd(F * delta, 12) and
+  // rnd(delta * R, 16). The signs of both products are known from delta.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [29:0] f_sum;
+  logic signed [37:0] r_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]        phase_step;
+  logic signed [21:0] slope_raw;
+  logic [15:0]        sum_theta_lo;
+  logic [15:0]        sum_theta_hi;
+  logic [13:0]        sum_c;
+  logic               sum_has_lo;
+  logic               sum_has_hi;
+
+  assign f_sum = (30'(f_high) <<< 8) + 30'(f_low) + 30'sd2048 - 30'(negative_f);
+  assign r_sum = (38'(r_high) <<< 8) + 38'(r_low) + 38'sd32768 - 38'(negative_r);
+
+  always_ff @(posedge gclk) begin
+    if (valid_product) begin
+      phase_step   <= f_sum[27:12];
+      slope_raw    <= r_sum[37:16];
+      sum_theta_lo <= product_theta_lo;
+      sum_theta_hi <= product_theta_hi;
+      sum_c        <= product_c;
+      sum_has_lo   <= product_has_lo;
+      sum_has_hi   <= product_has_hi;
+    end
+  end
+
+  // Stage 4: phase at the pilot centroid and slope. |delta * R| stays
+  // below 2^36, so the slope always fits 24 bits and needs no saturation.
+  logic [15:0]        phi;
+  logic signed [23:0] slope;
+  logic [13:0]        phase_c;
+
+  always_ff @(posedge gclk) begin
+    if (valid_sum) begin
+      case ({sum_has_lo, sum_has_hi})
+        2'b11: begin
+          phi   <= sum_theta_lo + phase_step;
+          slope <= 24'(slope_raw);
+        end
+        2'b10: begin
+          phi   <= sum_theta_lo;
+          slope <= 24'sd0;
+        end
+        2'b01: begin
+          phi   <= sum_theta_hi;
+          slope <= 24'sd0;
+        end
+        default: begin
+          phi   <= 16'd0;
+          slope <= 24'sd0;
+        end
+      endcase
+      phase_c <= sum_c;
+    end
+  end
+
+  // ==========================================================================
+  // Start phase
+  // ==========================================================================
+
+  // Stage 5: slope times centroid, split on the centroid
+  logic signed [7:0]  c_high;
+  logic signed [7:0]  c_low;
+  logic signed [30:0] s_high;
+  logic signed [30:0] s_low;
+  logic               negative_c;
+  logic [15:0]        offset_phi;
+  logic signed [23:0] offset_slope;
+
+  assign c_high = {1'b0, phase_c[13:7]};
+  assign c_low  = {1'b0, phase_c[6:0]};
+
+  always_ff @(posedge gclk) begin
+    if (valid_phase) begin
+      s_high       <= 31'(slope * c_high);
+      s_low        <= 31'(slope * c_low);
+      negative_c   <= slope[23] & (phase_c != 14'd0);
+      offset_phi   <= phi;
+      offset_slope <= slope;
+    end
+  end
+
+  // Stage 6: rnd(s * C, 4), of which only the 20 bits above the rounding
+  // point are needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [37:0] c_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [19:0]        offset;
+  logic [15:0]        final_phi;
+  logic signed [23:0] final_slope;
+
+  assign c_sum = (38'(s_high) <<< 7) + 38'(s_low) + 38'sd8 - 38'(negative_c);
+
+  always_ff @(posedge gclk) begin
+    if (valid_offset_product) begin
+      offset      <= c_sum[23:4];
+      final_phi   <= offset_phi;
+      final_slope <= offset_slope;
+    end
+  end
+
+  // Stage 7: descriptor and PHASE register
+  logic [19:0] slope_status;
+  logic [11:0] phase_rounded;
+
+  assign phase_rounded = final_phi[15:4] + {11'd0, final_phi[3]};
+
+  always_comb begin
+    if (final_slope > 24'sd524287)
+      slope_status = 20'h7FFFF;
+    else if (final_slope < -24'sd524287)
+      slope_status = 20'h80001;
+    else
+      slope_status = final_slope[19:0];
+  end
+
+  always_ff @(posedge gclk) begin
+    if (valid_offset) begin
+      sym_a0       <= {final_phi, 4'd0} - offset;
+      sym_slope    <= final_slope;
+      sym_half     <= symbol_half;
+      sym_terminal <= symbol_terminal;
+      sym_last     <= symbol_last;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst)
+      phase_status <= 32'd0;
+    else if (valid_offset)
+      phase_status <= {slope_status, phase_rounded};
+  end
+
+endmodule
