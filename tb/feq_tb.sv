@@ -17,7 +17,8 @@ module feq_tb;
   localparam int MAX_TABLES   = 1024;
   localparam int MAX_SEGMENTS = 16;
   localparam int MAX_HOLDS    = 16;
-  localparam int MAX_PRINTED  = 40;
+  localparam int MAX_PRINTED  = 60;
+  localparam int MAX_MISMATCHES_PRINTED = 8;
 
   localparam logic [11:0] ADDR_ID         = 12'h000;
   localparam logic [11:0] ADDR_CONTROL    = 12'h004;
@@ -42,6 +43,7 @@ module feq_tb;
   localparam int  RESET_SYNC_CYCLES    = 3;
   localparam int  CORE_WAIT_LIMIT      = 8;
   localparam int  POLL_LIMIT           = 16;
+  localparam int  RELEASE_PCLK_CYCLES  = 4;
   localparam int  STALL_TIMEOUT_CYCLES = 20000;
   localparam int  TABLE_HOLD_CYCLES    = 20;
   localparam real RESET_MIN_NS         = 40.0;
@@ -203,106 +205,70 @@ module feq_tb;
   // Bench state
   // ==================================================================
 
-  int           error_count;
-  int           cycle;
+  int           error_count         = 0;
+  int           printed_count       = 0;
+  int           mismatch_count      = 0;
+  int           first_mismatch      = -1;
+  int           cycle               = 0;
 
-  int           fft_next;
-  int           fft_limit;
-  int           fft_transfers;
-  int           bursts_offered;
+  int           fft_next            = 0;
+  int           fft_limit           = 0;
+  int           fft_transfers       = 0;
+  int           bursts_offered      = 0;
   int           burst_offer_cycle [0:MAX_BURSTS-1];
 
-  int           tbl_next;
-  int           tbl_limit;
-  int           tbl_transfers;
-  int           table_gap_left;
+  int           tbl_next            = 0;
+  int           tbl_limit           = 0;
+  int           tbl_transfers       = 0;
+  int           table_gap_left      = 0;
   logic [31:0]  table_random;
 
-  int           hold_count;
+  int           hold_count          = 0;
   int           hold_word     [0:MAX_HOLDS-1];
   int           hold_burst    [0:MAX_HOLDS-1];
   int           hold_delay    [0:MAX_HOLDS-1];
   bit           hold_released [0:MAX_HOLDS-1];
 
-  logic [73:0]  inject_word;
-  bit           inject_request;
-  bit           injecting;
-  bit           inject_transferred;
+  logic [73:0]  inject_word         = '0;
+  bit           inject_request      = 1'b0;
+  bit           injecting           = 1'b0;
+  bit           inject_transferred  = 1'b0;
 
-  int           llr_next;
-  int           llr_limit;
-  int           llr_transfers;
-  int           output_stall_left;
+  int           llr_next            = 0;
+  int           llr_limit           = 0;
+  int           llr_transfers       = 0;
+  int           output_stall_left   = 0;
   logic [31:0]  output_random;
 
-  int           rst_low_edges;
-  int           rst_high_edges;
-  bit           rst_released_once;
-  int           presetn_low_edges;
-  int           presetn_high_edges;
-  bit           llr_pending;
-  logic [105:0] llr_pending_beat;
+  int           rst_low_edges       = 0;
+  int           rst_high_edges      = 0;
+  bit           rst_released_once   = 1'b0;
+  int           presetn_low_edges   = 0;
+  int           presetn_high_edges  = 0;
+  bit           llr_pending         = 1'b0;
+  logic [105:0] llr_pending_beat    = '0;
 
-  logic [31:0]  control_expected;
+  logic [31:0]  control_expected    = CONTROL_DEFAULT;
+  real          rst_rise_ns         = 0.0;
 
   // Figures
-  int           burst_start_cycle;
-  int           burst_symbols;
-  bit           burst_open;
-  int           burst_end_cycle;
-  bit           gap_armed;
-  int           worst_symbol_cycles;
-  int           symbol_samples;
-  int           worst_gap;
-  int           gap_samples;
-  int           worst_latency;
-  int           latency_samples;
+  int           burst_start_cycle   = 0;
+  int           burst_symbols       = 0;
+  bit           burst_open          = 1'b0;
+  int           burst_end_cycle     = 0;
+  bit           gap_armed           = 1'b0;
+  int           worst_symbol_cycles = 0;
+  int           worst_symbol_burst  = -1;
+  int           bursts_started      = 0;
+  int           worst_gap_burst     = -1;
+  int           symbol_samples      = 0;
+  int           worst_gap           = 0;
+  int           gap_samples         = 0;
+  int           worst_latency       = 0;
+  int           latency_samples     = 0;
   int           symbol_end_cycles[$];
-  real          first_fft_ns;
-  real          last_llr_ns;
-
-  initial begin
-    error_count         = 0;
-    cycle               = 0;
-    fft_next            = 0;
-    fft_limit           = 0;
-    fft_transfers       = 0;
-    bursts_offered      = 0;
-    tbl_next            = 0;
-    tbl_limit           = 0;
-    tbl_transfers       = 0;
-    table_gap_left      = 0;
-    hold_count          = 0;
-    inject_word         = '0;
-    inject_request      = 1'b0;
-    injecting           = 1'b0;
-    inject_transferred  = 1'b0;
-    llr_next            = 0;
-    llr_limit           = 0;
-    llr_transfers       = 0;
-    output_stall_left   = 0;
-    rst_low_edges       = 0;
-    rst_high_edges      = 0;
-    rst_released_once   = 1'b0;
-    presetn_low_edges   = 0;
-    presetn_high_edges  = 0;
-    llr_pending         = 1'b0;
-    llr_pending_beat    = '0;
-    control_expected    = CONTROL_DEFAULT;
-    burst_start_cycle   = 0;
-    burst_symbols       = 0;
-    burst_open          = 1'b0;
-    burst_end_cycle     = 0;
-    gap_armed           = 1'b0;
-    worst_symbol_cycles = 0;
-    symbol_samples      = 0;
-    worst_gap           = 0;
-    gap_samples         = 0;
-    worst_latency       = 0;
-    latency_samples     = 0;
-    first_fft_ns        = 0.0;
-    last_llr_ns         = 0.0;
-  end
+  real          first_fft_ns        = 0.0;
+  real          last_llr_ns         = 0.0;
 
   // ==================================================================
   // Utilities
@@ -310,9 +276,10 @@ module feq_tb;
 
   task automatic fail(input string message);
     error_count++;
-    if (error_count <= MAX_PRINTED)
+    printed_count++;
+    if (printed_count <= MAX_PRINTED)
       $display("ERROR at %0.3f ns: %s", $realtime, message);
-    if (error_count == MAX_PRINTED)
+    if (printed_count == MAX_PRINTED)
       $display("ERROR limit of printed errors reached");
   endtask
 
@@ -321,6 +288,8 @@ module feq_tb;
   endtask
 
   task automatic finish_run();
+    if (mismatch_count > 0)
+      $display("ERROR %0d LLR beats differ from the model, the first at beat %0d", mismatch_count, first_mismatch);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -674,13 +643,16 @@ module feq_tb;
     if (beat[54]) begin
       if (gap_armed) begin
         gap = cycle - burst_end_cycle - 1;
-        if (gap > worst_gap)
-          worst_gap = gap;
+        if (gap > worst_gap) begin
+          worst_gap       = gap;
+          worst_gap_burst = bursts_started;
+        end
         gap_samples++;
       end
       burst_start_cycle = cycle;
       burst_symbols     = 0;
       burst_open        = 1'b1;
+      bursts_started++;
     end
     gap_armed = 1'b0;
 
@@ -691,8 +663,10 @@ module feq_tb;
       if (beat[53] && burst_open) begin
         span       = cycle - burst_start_cycle;
         per_symbol = (span + burst_symbols) / burst_symbols;
-        if (per_symbol > worst_symbol_cycles)
+        if (per_symbol > worst_symbol_cycles) begin
           worst_symbol_cycles = per_symbol;
+          worst_symbol_burst  = bursts_started - 1;
+        end
         symbol_samples++;
         burst_end_cycle = cycle;
         burst_open      = 1'b0;
@@ -795,6 +769,13 @@ module feq_tb;
 
   task automatic report_mismatch(input int index, input logic [105:0] got, input logic [105:0] expected);
     int slot = -1;
+    mismatch_count++;
+    if (first_mismatch < 0)
+      first_mismatch = index;
+    if (mismatch_count > MAX_MISMATCHES_PRINTED) begin
+      error_count++;
+      return;
+    end
     for (int j = 0; j < 20; j++) begin
       if (got[5*j +: 5] !== expected[5*j +: 5]) begin
         slot = j;
@@ -919,14 +900,22 @@ module feq_tb;
     assert (!error) else fail($sformatf("read of %03h ended with pslverr", address));
   endtask
 
-  // Core registers answer pslverr until the pclk side sees rst_n high
+  always @(posedge rst_n)
+    rst_rise_ns = $realtime;
+
+  // Core registers answer pslverr until the rst_n release reaches pclk.
+  // One pclk period is added to the limit for the edge alignment.
   task automatic poll_control(input string when, input logic [31:0] expected);
     logic [31:0] data;
     logic        error;
     int          tries = 0;
+    real         start_ns;
     do begin
+      start_ns = $realtime;
       apb_read(ADDR_CONTROL, data, error, CORE_WAIT_LIMIT + RESET_SYNC_CYCLES);
       tries++;
+      assert (!error || !rst_n || start_ns < rst_rise_ns + real'(RELEASE_PCLK_CYCLES + 1) * PCLK_PERIOD_NS)
+        else fail($sformatf("CONTROL answers pslverr %0.1f ns after rst_n rose, %s", start_ns - rst_rise_ns, when));
     end while (error && tries < POLL_LIMIT);
     assert (!error) else fail($sformatf("CONTROL still answers pslverr %0d reads %s", tries, when));
     assert (error || data == expected)
@@ -1454,8 +1443,13 @@ module feq_tb;
     apb_write(ADDR_TOP, 32'hFFFF_FFFF, error, CORE_WAIT_LIMIT);
     assert (error) else fail("write of an unmapped address gave no pslverr");
 
-    write_register("CONTROL", ADDR_CONTROL, 32'h0000_1234);
+    expect_register("ID at a byte offset", ADDR_ID | 12'h3, ID_VALUE);
+    write_register("IRQ_ENABLE", ADDR_IRQ_ENABLE, 32'hFFFF_FFF0);
+    expect_register("IRQ_ENABLE after writing only unused bits", ADDR_IRQ_ENABLE, 32'h0);
+    write_register("IRQ_ENABLE", ADDR_IRQ_ENABLE, IRQ_ENABLE_DEFAULT);
+    write_register("CONTROL", ADDR_CONTROL, 32'hFFFF_1234);
     expect_register("CONTROL", ADDR_CONTROL, 32'h0000_1234);
+    expect_register("CONTROL at a byte offset", ADDR_CONTROL | 12'h2, 32'h0000_1234);
     write_register("CONTROL", ADDR_CONTROL, CONTROL_DEFAULT);
     expect_register("CONTROL", ADDR_CONTROL, CONTROL_DEFAULT);
   endtask
@@ -1502,7 +1496,8 @@ module feq_tb;
     if (hold_figures) begin
       assert (symbol_samples > 0) else fail("no burst completed, so no symbol cycles measured");
       assert (worst_symbol_cycles <= SYMBOL_CYCLES_LIMIT)
-        else fail($sformatf("%0d input cycles a symbol, limit %0d", worst_symbol_cycles, SYMBOL_CYCLES_LIMIT));
+        else fail($sformatf("%0d input cycles a symbol in burst %0d, limit %0d", worst_symbol_cycles,
+                            worst_symbol_burst, SYMBOL_CYCLES_LIMIT));
       assert (latency_samples > 0) else fail("no symbol latency measured");
       assert (latency_samples == input_symbol_ends)
         else fail($sformatf("latency measured for %0d of %0d symbols", latency_samples, input_symbol_ends));
@@ -1512,7 +1507,8 @@ module feq_tb;
     if (hold_gap_figure) begin
       assert (gap_samples > 0) else fail("no burst gap measured");
       assert (worst_gap <= BURST_GAP_LIMIT)
-        else fail($sformatf("%0d idle input cycles between bursts, limit %0d", worst_gap, BURST_GAP_LIMIT));
+        else fail($sformatf("%0d idle input cycles before burst %0d, limit %0d", worst_gap, worst_gap_burst,
+                            BURST_GAP_LIMIT));
     end
 
     if (power_window) begin
