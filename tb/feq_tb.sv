@@ -1055,7 +1055,7 @@ module feq_tb;
   endtask
 
   // Both resets fall together and are released apart, so that each
-  // release gets its own first-cycle accesses
+  // release gets its own first-cycle accesses.
   task automatic reset_both(input real rst_length, input real presetn_length, input int next_segment,
                             input string when);
     real start = $realtime;
@@ -1207,7 +1207,7 @@ module feq_tb;
     poll_control("150 ns after a write refused during rst_n", CONTROL_DEFAULT);
   endtask
 
-  // CONTROL is written while presetn falls; the write lands whole or not at all
+  // A CONTROL write cut by presetn lands whole or not at all
   task automatic control_write_during_presetn(input int boundary);
     logic [31:0] data;
     logic [31:0] first_read;
