@@ -77,8 +77,8 @@ module feq_burst_control (
   logic [8:0]  count;
   logic        burst_bank;
   logic [3:0]  burst_terminal;
-  logic [15:0] wait_count;
-  logic [15:0] wait_limit;
+  logic [15:0] wait_left;
+  logic        wait_done;
 
   // ==========================================================================
   // Table choice
@@ -117,7 +117,7 @@ module feq_burst_control (
 
   assign decide  = (mode == IDLE) & head_valid & head_first;
   assign judge   = (mode == WAIT) & shadow_present;
-  assign timeout = (mode == WAIT) & ~shadow_present & (wait_count >= wait_limit);
+  assign timeout = (mode == WAIT) & ~shadow_present & wait_done;
 
   assign take_shadow   = (decide | judge) & same_id & terminal_match;
   assign mismatch      = (decide | judge) & same_id & ~terminal_match;
@@ -174,13 +174,11 @@ module feq_burst_control (
       live          <= 1'b0;
       first_pending <= 1'b0;
       count         <= 9'd0;
-      wait_count    <= 16'd0;
     end else begin
       case (mode)
         IDLE: begin
           if (start_wait) begin
-            mode       <= WAIT;
-            wait_count <= 16'd0;
+            mode <= WAIT;
           end else if (decide) begin
             mode          <= BURST;
             live          <= start_live;
@@ -195,8 +193,6 @@ module feq_burst_control (
             live          <= start_live;
             first_pending <= 1'b1;
             count         <= 9'd0;
-          end else begin
-            wait_count <= wait_count + 16'd1;
           end
         end
 
@@ -216,11 +212,21 @@ module feq_burst_control (
     end
   end
 
+  // The wait counts down from TABLE_WAIT, with its end flag prepared a
+  // cycle ahead
   always_ff @(posedge clk) begin
-    if (decide) begin
-      burst_terminal <= head_terminal;
-      wait_limit     <= cfg_table_wait;
+    if (start_wait) begin
+      wait_left <= cfg_table_wait;
+      wait_done <= cfg_table_wait == 16'd0;
+    end else if (mode == WAIT) begin
+      wait_left <= wait_left - 16'd1;
+      wait_done <= wait_left == 16'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide)
+      burst_terminal <= head_terminal;
     if (start_live)
       burst_bank <= take_shadow ? ~active_bank : active_bank;
   end

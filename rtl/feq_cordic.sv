@@ -95,6 +95,21 @@ module feq_cordic (
   assign x_shifted = x >>> iteration;
   assign y_shifted = y >>> iteration;
 
+  // Each step is one adder per register. The direction comes from the sign
+  // of y, a register bit, and a subtraction is an inverted operand with the
+  // carry into an extra low bit.
+  logic        turn_down;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [24:0] x_sum;
+  logic [24:0] y_sum;
+  logic [20:0] a_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign turn_down = y[23];
+  assign x_sum     = {x, 1'b1} + {y_shifted ^ {24{turn_down}}, turn_down};
+  assign y_sum     = {y, 1'b1} + {x_shifted ^ {24{~turn_down}}, ~turn_down};
+  assign a_sum     = {a, 1'b1} + {step_angle ^ {20{turn_down}}, turn_down};
+
   always_ff @(posedge clk) begin
     if (load) begin
       x_start   <= x_folded;
@@ -106,15 +121,9 @@ module feq_cordic (
       x <= 24'(x_start) <<< shift;
       y <= 24'(y_start) <<< shift;
     end else if (step) begin
-      if (y >= 24'sd0) begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        a <= a + step_angle;
-      end else begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        a <= a - step_angle;
-      end
+      x <= x_sum[24:1];
+      y <= y_sum[24:1];
+      a <= a_sum[20:1];
     end
   end
 

@@ -11,6 +11,7 @@ module feq_eq_lane (
   input  logic        align_en,
   input  logic        operand_en,
   input  logic        product_en,
+  input  logic        full_en,
   input  logic        sum_en,
   input  logic        result_en,
 
@@ -103,18 +104,40 @@ module feq_eq_lane (
   end
 
   // ==========================================================================
+  // Full products
+  // ==========================================================================
+
+  logic signed [23:0] i_ci;
+  logic signed [23:0] q_cq;
+  logic signed [23:0] i_cq;
+  logic signed [23:0] q_ci;
+  logic        [7:0]  tag_full;
+
+  always_ff @(posedge clk) begin
+    if (full_en) begin
+      i_ci     <= (24'(i_ci_high) <<< 6) + 24'(i_ci_low);
+      q_cq     <= (24'(q_cq_high) <<< 6) + 24'(q_cq_low);
+      i_cq     <= (24'(i_cq_high) <<< 6) + 24'(i_cq_low);
+      q_ci     <= (24'(q_ci_high) <<< 6) + 24'(q_ci_low);
+      tag_full <= tag_product;
+    end
+  end
+
+  // ==========================================================================
   // Complex sums
   // ==========================================================================
 
+  // The sums carry 511 of the rounding already, so rnd(x, 10) only needs
+  // the last 1 for x >= 0 in the next stage.
   logic signed [24:0] sum_i;
   logic signed [24:0] sum_q;
   logic        [7:0]  tag_sum;
 
   always_ff @(posedge clk) begin
     if (sum_en) begin
-      sum_i   <= (25'(i_ci_high) <<< 6) + 25'(i_ci_low) - (25'(q_cq_high) <<< 6) - 25'(q_cq_low);
-      sum_q   <= (25'(i_cq_high) <<< 6) + 25'(i_cq_low) + (25'(q_ci_high) <<< 6) + 25'(q_ci_low);
-      tag_sum <= tag_product;
+      sum_i   <= 25'(i_ci) - 25'(q_cq) + 25'sd511;
+      sum_q   <= 25'(i_cq) + 25'(q_ci) + 25'sd511;
+      tag_sum <= tag_full;
     end
   end
 
@@ -122,15 +145,21 @@ module feq_eq_lane (
   // Round and saturate
   // ==========================================================================
 
-  // rnd(x, 10) with ties away from zero is (x + 511 + (x >= 0)) >>> 10
+  // With s = x + 511, rnd(x, 10) is s >>> 10, plus 1 when x >= 0 and the low
+  // ten bits of s are all ones. Both hold exactly when s >= 0 and s[9:0] is
+  // all ones.
+  logic               carry_i;
+  logic               carry_q;
   logic signed [14:0] scaled_i;
   logic signed [14:0] scaled_q;
   logic signed [11:0] eq_i;
   logic signed [11:0] eq_q;
   logic        [7:0]  tag_result;
 
-  assign scaled_i = 15'((sum_i + 25'sd511 + {24'd0, ~sum_i[24]}) >>> 10);
-  assign scaled_q = 15'((sum_q + 25'sd511 + {24'd0, ~sum_q[24]}) >>> 10);
+  assign carry_i  = ~sum_i[24] & (&sum_i[9:0]);
+  assign carry_q  = ~sum_q[24] & (&sum_q[9:0]);
+  assign scaled_i = sum_i[24:10] + {14'd0, carry_i};
+  assign scaled_q = sum_q[24:10] + {14'd0, carry_q};
 
   function automatic logic signed [11:0] saturate(input logic signed [14:0] value);
     if (value > 15'sd2047)

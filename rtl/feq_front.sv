@@ -258,16 +258,16 @@ module feq_front (
   // ==========================================================================
 
   // Valid bits and write addresses follow the beat from the issue register
-  // (stage 1) to the equalizer result (stage 6).
-  logic [6:2] stage_valid;
-  logic [8:0] stage_index [2:6];
-  logic       stage_half  [2:6];
+  // (stage 1) to the equalizer result (stage 7).
+  logic [7:2] stage_valid;
+  logic [8:0] stage_index [2:7];
+  logic       stage_half  [2:7];
 
   always_ff @(posedge clk) begin
     if (rst)
-      stage_valid <= 5'd0;
+      stage_valid <= 6'd0;
     else
-      stage_valid <= {stage_valid[5:2], issue_valid};
+      stage_valid <= {stage_valid[6:2], issue_valid};
   end
 
   always_ff @(posedge clk) begin
@@ -275,7 +275,7 @@ module feq_front (
       stage_index[2] <= issue_index;
       stage_half[2]  <= issue_half;
     end
-    for (int s = 3; s <= 6; s++) begin
+    for (int s = 3; s <= 7; s++) begin
       if (stage_valid[s-1]) begin
         stage_index[s] <= stage_index[s-1];
         stage_half[s]  <= stage_half[s-1];
@@ -305,8 +305,9 @@ module feq_front (
     .align_en   (stage_valid[2]),
     .operand_en (stage_valid[3]),
     .product_en (stage_valid[4]),
-    .sum_en     (stage_valid[5]),
-    .result_en  (stage_valid[6]),
+    .full_en    (stage_valid[5]),
+    .sum_en     (stage_valid[6]),
+    .result_en  (stage_valid[7]),
     .sample     (issue_data[23:0]),
     .entry      (table_entry[31:0]),
     .word       (lane0_word)
@@ -318,8 +319,9 @@ module feq_front (
     .align_en   (stage_valid[2]),
     .operand_en (stage_valid[3]),
     .product_en (stage_valid[4]),
-    .sum_en     (stage_valid[5]),
-    .result_en  (stage_valid[6]),
+    .full_en    (stage_valid[5]),
+    .sum_en     (stage_valid[6]),
+    .result_en  (stage_valid[7]),
     .sample     (issue_data[47:24]),
     .entry      (table_entry[63:32]),
     .word       (lane1_word)
@@ -336,9 +338,9 @@ module feq_front (
     .sb_release  (sb_release),
     .write_half  (write_half),
     .busy        (sbuf_busy),
-    .beat_valid  (stage_valid[6]),
-    .beat_index  (stage_index[6]),
-    .beat_half   (stage_half[6]),
+    .beat_valid  (stage_valid[7]),
+    .beat_index  (stage_index[7]),
+    .beat_half   (stage_half[7]),
     .lane0_word  (lane0_word),
     .lane1_word  (lane1_word),
     .sb_wr_en    (sb_wr_en),

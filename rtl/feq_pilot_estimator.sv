@@ -43,6 +43,8 @@ module feq_pilot_estimator (
   // Solve control
   // ==========================================================================
 
+  logic       pair_valid;
+  logic [8:0] pair_index;
   logic       start;
   logic       normalize;
   logic       cordic_busy;
@@ -63,6 +65,7 @@ module feq_pilot_estimator (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      pair_valid           <= 1'b0;
       start                <= 1'b0;
       normalize            <= 1'b0;
       cordic_busy          <= 1'b0;
@@ -76,8 +79,9 @@ module feq_pilot_estimator (
       valid_offset         <= 1'b0;
       sym_valid            <= 1'b0;
     end else begin
-      start     <= acc_valid & (acc_index == 9'd511);
-      normalize <= start;
+      pair_valid <= acc_valid;
+      start      <= pair_valid & (pair_index == 9'd511);
+      normalize  <= start;
 
       if (normalize) begin
         cordic_busy <= 1'b1;
@@ -117,7 +121,7 @@ module feq_pilot_estimator (
 
   feq_clock_gate u_gate (
     .clk         (clk),
-    .enable      (acc_valid | solving | rst),
+    .enable      (acc_valid | pair_valid | solving | rst),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -126,10 +130,13 @@ module feq_pilot_estimator (
   // Pilot sums
   // ==========================================================================
 
+  // The lane pair is summed first and accumulated a cycle later
   logic               pilot0;
   logic               pilot1;
   logic signed [12:0] add_i;
   logic signed [12:0] add_q;
+  logic signed [12:0] pair_i;
+  logic signed [12:0] pair_q;
 
   assign pilot0 = lane0_word[27:24] == 4'd15;
   assign pilot1 = lane1_word[27:24] == 4'd15;
@@ -137,6 +144,14 @@ module feq_pilot_estimator (
                 + (pilot1 ? 13'(signed'(lane1_word[11:0]))  : 13'sd0);
   assign add_q  = (pilot0 ? 13'(signed'(lane0_word[23:12])) : 13'sd0)
                 + (pilot1 ? 13'(signed'(lane1_word[23:12])) : 13'sd0);
+
+  always_ff @(posedge gclk) begin
+    if (acc_valid) begin
+      pair_i     <= add_i;
+      pair_q     <= add_q;
+      pair_index <= acc_index;
+    end
+  end
 
   // 512 pilots of magnitude 2047 at most fit in 21 bits
   logic signed [20:0] sum_i;
@@ -146,15 +161,15 @@ module feq_pilot_estimator (
   logic signed [20:0] next_i;
   logic signed [20:0] next_q;
 
-  assign next_i = (acc_index[7:0] == 8'd0) ? 21'(add_i) : sum_i + 21'(add_i);
-  assign next_q = (acc_index[7:0] == 8'd0) ? 21'(add_q) : sum_q + 21'(add_q);
+  assign next_i = (pair_index[7:0] == 8'd0) ? 21'(pair_i) : sum_i + 21'(pair_i);
+  assign next_q = (pair_index[7:0] == 8'd0) ? 21'(pair_q) : sum_q + 21'(pair_q);
 
   always_ff @(posedge gclk) begin
-    if (acc_valid) begin
+    if (pair_valid) begin
       sum_i <= next_i;
       sum_q <= next_q;
     end
-    if (acc_valid & (acc_index == 9'd255)) begin
+    if (pair_valid & (pair_index == 9'd255)) begin
       low_i <= next_i;
       low_q <= next_q;
     end
@@ -250,46 +265,54 @@ module feq_pilot_estimator (
     end
   end
 
-  // Stage 3: sums with the rounding terms of rnd(F * delta, 12) and
-  // rnd(delta * R, 16). The signs of both products are known from delta.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [29:0] f_sum;
-  logic signed [37:0] r_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [15:0]        phase_step;
-  logic signed [21:0] slope_raw;
+  // Stage 3: full products. The rounding of rnd(F * delta, 12) and
+  // rnd(delta * R, 16) is left to the next stage, as a carry into its adder.
+  logic signed [27:0] f_full;
+  logic signed [37:0] r_full;
+  logic               round_negative_f;
+  logic               round_negative_r;
   logic [15:0]        sum_theta_lo;
   logic [15:0]        sum_theta_hi;
   logic [13:0]        sum_c;
   logic               sum_has_lo;
   logic               sum_has_hi;
 
-  assign f_sum = (30'(f_high) <<< 8) + 30'(f_low) + 30'sd2048 - 30'(negative_f);
-  assign r_sum = (38'(r_high) <<< 8) + 38'(r_low) + 38'sd32768 - 38'(negative_r);
-
   always_ff @(posedge gclk) begin
     if (valid_product) begin
-      phase_step   <= f_sum[27:12];
-      slope_raw    <= r_sum[37:16];
-      sum_theta_lo <= product_theta_lo;
-      sum_theta_hi <= product_theta_hi;
-      sum_c        <= product_c;
-      sum_has_lo   <= product_has_lo;
-      sum_has_hi   <= product_has_hi;
+      f_full           <= 28'((30'(f_high) <<< 8) + 30'(f_low));
+      r_full           <= (38'(r_high) <<< 8) + 38'(r_low);
+      round_negative_f <= negative_f;
+      round_negative_r <= negative_r;
+      sum_theta_lo     <= product_theta_lo;
+      sum_theta_hi     <= product_theta_hi;
+      sum_c            <= product_c;
+      sum_has_lo       <= product_has_lo;
+      sum_has_hi       <= product_has_hi;
     end
   end
 
-  // Stage 4: phase at the pilot centroid and slope. |delta * R| stays
-  // below 2^36, so the slope always fits 24 bits and needs no saturation.
+  // Stage 4: phase at the pilot centroid and slope. rnd(x, n) is
+  // (x >>> n) plus 1 when the low n bits of x reach 2^(n-1), or pass it for
+  // a negative x. |delta * R| stays below 2^36, so the slope always fits 24
+  // bits and needs no saturation.
+  logic               carry_f;
+  logic               carry_r;
+  logic [15:0]        phase_step;
+  logic signed [21:0] slope_raw;
   logic [15:0]        phi;
   logic signed [23:0] slope;
   logic [13:0]        phase_c;
+
+  assign carry_f    = f_full[11] & (~round_negative_f | (f_full[10:0] != 11'd0));
+  assign carry_r    = r_full[15] & (~round_negative_r | (r_full[14:0] != 15'd0));
+  assign phase_step = sum_theta_lo + f_full[27:12] + {15'd0, carry_f};
+  assign slope_raw  = r_full[37:16] + {21'd0, carry_r};
 
   always_ff @(posedge gclk) begin
     if (valid_sum) begin
       case ({sum_has_lo, sum_has_hi})
         2'b11: begin
-          phi   <= sum_theta_lo + phase_step;
+          phi   <= phase_step;
           slope <= 24'(slope_raw);
         end
         2'b10: begin
@@ -335,28 +358,31 @@ module feq_pilot_estimator (
     end
   end
 
-  // Stage 6: rnd(s * C, 4), of which only the 20 bits above the rounding
-  // point are needed
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [37:0] c_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [19:0]        offset;
+  // Stage 6: s * C, of which only the low 24 bits reach A0
+  logic [23:0]        c_full;
+  logic               round_negative_c;
   logic [15:0]        final_phi;
   logic signed [23:0] final_slope;
 
-  assign c_sum = (38'(s_high) <<< 7) + 38'(s_low) + 38'sd8 - 38'(negative_c);
-
   always_ff @(posedge gclk) begin
     if (valid_offset_product) begin
-      offset      <= c_sum[23:4];
-      final_phi   <= offset_phi;
-      final_slope <= offset_slope;
+      c_full           <= 24'((31'(s_high) <<< 7) + s_low);
+      round_negative_c <= negative_c;
+      final_phi        <= offset_phi;
+      final_slope      <= offset_slope;
     end
   end
 
   // Stage 7: descriptor and PHASE register
+  logic        carry_c;
+  logic [19:0] start_phase;
   logic [19:0] slope_status;
   logic [11:0] phase_rounded;
+
+  // A0 = 16 * phi - rnd(s * C, 4), with the rounding carry folded into the
+  // subtraction as 16 * phi + ~offset + ~carry
+  assign carry_c     = c_full[3] & (~round_negative_c | (c_full[2:0] != 3'd0));
+  assign start_phase = {final_phi, 4'd0} + ~c_full[23:4] + {19'd0, ~carry_c};
 
   assign phase_rounded = final_phi[15:4] + {11'd0, final_phi[3]};
 
@@ -371,7 +397,7 @@ module feq_pilot_estimator (
 
   always_ff @(posedge gclk) begin
     if (valid_offset) begin
-      sym_a0       <= {final_phi, 4'd0} - offset;
+      sym_a0       <= start_phase;
       sym_slope    <= final_slope;
       sym_half     <= symbol_half;
       sym_terminal <= symbol_terminal;

@@ -101,7 +101,8 @@ module feq_table_memory (
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    assert ((write_select & read_select) == 4'd0);
+    if (wr_en && rd_en)
+      assert (wr_macro != rd_macro);
   end
 
 endmodule
