@@ -1,0 +1,87 @@
+# ====================================================================
+# config.mk   ORFS settings for the feq block
+# ====================================================================
+
+FEQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FEQ_FLOW := $(FEQ_ROOT)/flow
+
+export DESIGN_NAME     = feq
+export DESIGN_NICKNAME = feq
+export PLATFORM        = asap7
+
+# --------------------------------------------------------------------
+# Sources and constraints
+# --------------------------------------------------------------------
+
+FEQ_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FEQ_ROOT)/design.json"))["files"]))')
+
+export VERILOG_FILES      ?= $(addprefix $(FEQ_ROOT)/,$(FEQ_SOURCES))
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE            = $(FEQ_ROOT)/constraints/feq_func.sdc
+export FEQ_SDC             = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# --------------------------------------------------------------------
+# Corners
+# --------------------------------------------------------------------
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+# --------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------
+
+export SYNTH_SCRIPT            = $(FEQ_FLOW)/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_AREA                = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 889
+
+# --------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------
+
+# The core outline is derived from the scan netlist in the hook.
+export FEQ_UTILIZATION     = 0.52
+export FEQ_ASPECT          = 1.25
+export FEQ_CORE_MARGIN     = 2.16
+export FEQ_CHANNEL         = 17.0
+export FEQ_PIN_STRIP       = 5.0
+export FEQ_KEEPOUT         = 18.0
+
+export PRE_FLOORPLAN_TCL   = $(FEQ_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FEQ_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export PDN_TCL             = $(FEQ_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(FEQ_FLOW)/floorplan_check.tcl
+
+# --------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FEQ_FLOW)/stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FEQ_FLOW)/pins.tcl
+export POST_DETAIL_PLACE_TCL         = $(FEQ_FLOW)/place_check.tcl
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN      = 20
+export TNS_END_PERCENT        = 100
+export SKIP_REPORT_METRICS   ?= 0
+
+# --------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
