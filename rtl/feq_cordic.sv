@@ -8,7 +8,6 @@ module feq_cordic (
   input  logic               load,
   input  logic               normalize,
   input  logic               step,
-  input  logic [3:0]         iteration,
   input  logic signed [20:0] x_in,
   input  logic signed [20:0] y_in,
   output logic [15:0]        angle
@@ -17,6 +16,17 @@ module feq_cordic (
   // ==========================================================================
   // Angle table
   // ==========================================================================
+
+  // Each unit counts its own iterations, so the shift select of the two
+  // units of the estimator are separate registers.
+  logic [3:0] iteration;
+
+  always_ff @(posedge clk) begin
+    if (normalize)
+      iteration <= 4'd0;
+    else if (step)
+      iteration <= iteration + 4'd1;
+  end
 
   // A[i] in 2^-20 turn
   logic [19:0] step_angle;

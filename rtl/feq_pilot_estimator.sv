@@ -52,10 +52,12 @@ module feq_pilot_estimator (
   logic       theta_ready;
   logic       load_delta;
   logic       valid_delta;
-  logic       valid_product;
-  logic       valid_sum;
+  logic       valid_part;
+  logic       valid_pair;
+  logic       valid_full;
   logic       valid_phase;
-  logic       valid_offset_product;
+  logic       valid_offset_part;
+  logic       valid_offset_pair;
   logic       valid_offset;
   logic       solving;
 
@@ -72,10 +74,12 @@ module feq_pilot_estimator (
       iteration            <= 4'd0;
       theta_ready          <= 1'b0;
       valid_delta          <= 1'b0;
-      valid_product        <= 1'b0;
-      valid_sum            <= 1'b0;
+      valid_part           <= 1'b0;
+      valid_pair           <= 1'b0;
+      valid_full           <= 1'b0;
       valid_phase          <= 1'b0;
-      valid_offset_product <= 1'b0;
+      valid_offset_part    <= 1'b0;
+      valid_offset_pair    <= 1'b0;
       valid_offset         <= 1'b0;
       sym_valid            <= 1'b0;
     end else begin
@@ -99,17 +103,19 @@ module feq_pilot_estimator (
         theta_ready <= 1'b0;
 
       valid_delta          <= load_delta;
-      valid_product        <= valid_delta;
-      valid_sum            <= valid_product;
-      valid_phase          <= valid_sum;
-      valid_offset_product <= valid_phase;
-      valid_offset         <= valid_offset_product;
+      valid_part           <= valid_delta;
+      valid_pair           <= valid_part;
+      valid_full           <= valid_pair;
+      valid_phase          <= valid_full;
+      valid_offset_part    <= valid_phase;
+      valid_offset_pair    <= valid_offset_part;
+      valid_offset         <= valid_offset_pair;
       sym_valid            <= valid_offset;
     end
   end
 
-  assign solving = start | normalize | cordic_busy | theta_ready | valid_delta | valid_product | valid_sum
-                 | valid_phase | valid_offset_product | valid_offset;
+  assign solving = start | normalize | cordic_busy | theta_ready | valid_delta | valid_part | valid_pair
+                 | valid_full | valid_phase | valid_offset_part | valid_offset_pair | valid_offset;
 
   assign const_bank = symbol_bank;
 
@@ -187,7 +193,6 @@ module feq_pilot_estimator (
     .load      (start),
     .normalize (normalize),
     .step      (cordic_busy),
-    .iteration (iteration),
     .x_in      (low_i),
     .y_in      (low_q),
     .angle     (theta_lo)
@@ -198,7 +203,6 @@ module feq_pilot_estimator (
     .load      (start),
     .normalize (normalize),
     .step      (cordic_busy),
-    .iteration (iteration),
     .x_in      (sum_i),
     .y_in      (sum_q),
     .angle     (theta_hi)
@@ -231,41 +235,79 @@ module feq_pilot_estimator (
     end
   end
 
-  // Stage 2: partial products, split on the angle difference
+  // Stage 2: partial products. F, R and delta are each split in two, so
+  // that every product is at most 11 x 8 bits.
   logic signed [7:0]  delta_high;
   logic signed [8:0]  delta_low;
-  logic signed [21:0] f_high;
-  logic signed [21:0] f_low;
-  logic signed [29:0] r_high;
-  logic signed [29:0] r_low;
+  logic signed [15:0] f_low_low;
+  logic signed [15:0] f_low_high;
+  logic signed [14:0] f_high_low;
+  logic signed [14:0] f_high_high;
+  logic signed [19:0] r_low_low;
+  logic signed [19:0] r_low_high;
+  logic signed [18:0] r_high_low;
+  logic signed [18:0] r_high_high;
   logic               negative_f;
   logic               negative_r;
-  logic [15:0]        product_theta_lo;
-  logic [15:0]        product_theta_hi;
-  logic [13:0]        product_c;
-  logic               product_has_lo;
-  logic               product_has_hi;
+  logic [15:0]        part_theta_lo;
+  logic [15:0]        part_theta_hi;
+  logic [13:0]        part_c;
+  logic               part_has_lo;
+  logic               part_has_hi;
 
   assign delta_high = delta[15:8];
   assign delta_low  = {1'b0, delta[7:0]};
 
   always_ff @(posedge gclk) begin
     if (valid_delta) begin
-      f_high           <= 22'(signed'({1'b0, delta_f}) * delta_high);
-      f_low            <= 22'(signed'({1'b0, delta_f}) * delta_low);
-      r_high           <= 30'(signed'({1'b0, delta_r}) * delta_high);
-      r_low            <= 30'(signed'({1'b0, delta_r}) * delta_low);
-      negative_f       <= delta[15] & (delta_f != 13'd0);
-      negative_r       <= delta[15] & (delta_r != 21'd0);
-      product_theta_lo <= delta_theta_lo;
-      product_theta_hi <= delta_theta_hi;
-      product_c        <= delta_c;
-      product_has_lo   <= delta_has_lo;
-      product_has_hi   <= delta_has_hi;
+      f_low_low     <= 16'(signed'({1'b0, delta_f[6:0]}) * delta_low);
+      f_low_high    <= 16'(signed'({1'b0, delta_f[6:0]}) * delta_high);
+      f_high_low    <= 15'(signed'({1'b0, delta_f[12:7]}) * delta_low);
+      f_high_high   <= 15'(signed'({1'b0, delta_f[12:7]}) * delta_high);
+      r_low_low     <= 20'(signed'({1'b0, delta_r[10:0]}) * delta_low);
+      r_low_high    <= 20'(signed'({1'b0, delta_r[10:0]}) * delta_high);
+      r_high_low    <= 19'(signed'({1'b0, delta_r[20:11]}) * delta_low);
+      r_high_high   <= 19'(signed'({1'b0, delta_r[20:11]}) * delta_high);
+      negative_f    <= delta[15] & (delta_f != 13'd0);
+      negative_r    <= delta[15] & (delta_r != 21'd0);
+      part_theta_lo <= delta_theta_lo;
+      part_theta_hi <= delta_theta_hi;
+      part_c        <= delta_c;
+      part_has_lo   <= delta_has_lo;
+      part_has_hi   <= delta_has_hi;
     end
   end
 
-  // Stage 3: full products. The rounding of rnd(F * delta, 12) and
+  // Stage 3: each half of F and R times delta
+  logic signed [23:0] f_low;
+  logic signed [22:0] f_high;
+  logic signed [27:0] r_low;
+  logic signed [26:0] r_high;
+  logic               pair_negative_f;
+  logic               pair_negative_r;
+  logic [15:0]        pair_theta_lo;
+  logic [15:0]        pair_theta_hi;
+  logic [13:0]        pair_c;
+  logic               pair_has_lo;
+  logic               pair_has_hi;
+
+  always_ff @(posedge gclk) begin
+    if (valid_part) begin
+      f_low           <= (24'(f_low_high) <<< 8) + 24'(f_low_low);
+      f_high          <= (23'(f_high_high) <<< 8) + 23'(f_high_low);
+      r_low           <= (28'(r_low_high) <<< 8) + 28'(r_low_low);
+      r_high          <= (27'(r_high_high) <<< 8) + 27'(r_high_low);
+      pair_negative_f <= negative_f;
+      pair_negative_r <= negative_r;
+      pair_theta_lo   <= part_theta_lo;
+      pair_theta_hi   <= part_theta_hi;
+      pair_c          <= part_c;
+      pair_has_lo     <= part_has_lo;
+      pair_has_hi     <= part_has_hi;
+    end
+  end
+
+  // Stage 4: full products. The rounding of rnd(F * delta, 12) and
   // rnd(delta * R, 16) is left to the next stage, as a carry into its adder.
   logic signed [27:0] f_full;
   logic signed [37:0] r_full;
@@ -278,20 +320,20 @@ module feq_pilot_estimator (
   logic               sum_has_hi;
 
   always_ff @(posedge gclk) begin
-    if (valid_product) begin
-      f_full           <= 28'((30'(f_high) <<< 8) + 30'(f_low));
-      r_full           <= (38'(r_high) <<< 8) + 38'(r_low);
-      round_negative_f <= negative_f;
-      round_negative_r <= negative_r;
-      sum_theta_lo     <= product_theta_lo;
-      sum_theta_hi     <= product_theta_hi;
-      sum_c            <= product_c;
-      sum_has_lo       <= product_has_lo;
-      sum_has_hi       <= product_has_hi;
+    if (valid_pair) begin
+      f_full           <= (28'(f_high) <<< 7) + 28'(f_low);
+      r_full           <= (38'(r_high) <<< 11) + 38'(r_low);
+      round_negative_f <= pair_negative_f;
+      round_negative_r <= pair_negative_r;
+      sum_theta_lo     <= pair_theta_lo;
+      sum_theta_hi     <= pair_theta_hi;
+      sum_c            <= pair_c;
+      sum_has_lo       <= pair_has_lo;
+      sum_has_hi       <= pair_has_hi;
     end
   end
 
-  // Stage 4: phase at the pilot centroid and slope. rnd(x, n) is
+  // Stage 5: phase at the pilot centroid and slope. rnd(x, n) is
   // (x >>> n) plus 1 when the low n bits of x reach 2^(n-1), or pass it for
   // a negative x. |delta * R| stays below 2^36, so the slope always fits 24
   // bits and needs no saturation.
@@ -309,7 +351,7 @@ module feq_pilot_estimator (
   assign slope_raw  = r_full[37:16] + {21'd0, carry_r};
 
   always_ff @(posedge gclk) begin
-    if (valid_sum) begin
+    if (valid_full) begin
       case ({sum_has_lo, sum_has_hi})
         2'b11: begin
           phi   <= phase_step;
@@ -336,44 +378,62 @@ module feq_pilot_estimator (
   // Start phase
   // ==========================================================================
 
-  // Stage 5: slope times centroid, split on the centroid
-  logic signed [7:0]  c_high;
-  logic signed [7:0]  c_low;
-  logic signed [30:0] s_high;
-  logic signed [30:0] s_low;
+  // Stage 6: slope times centroid. Only the low 24 bits of s * C reach A0,
+  // so the product is taken modulo 2^24 from unsigned 12 x 7 pieces and the
+  // sign enters only through the rounding.
+  logic [18:0]        s_low_low;
+  logic [16:0]        s_low_high;
+  logic [11:0]        s_high_low;
+  logic [4:0]         s_high_high;
   logic               negative_c;
-  logic [15:0]        offset_phi;
-  logic signed [23:0] offset_slope;
-
-  assign c_high = {1'b0, phase_c[13:7]};
-  assign c_low  = {1'b0, phase_c[6:0]};
+  logic [15:0]        offset_part_phi;
+  logic signed [23:0] offset_part_slope;
 
   always_ff @(posedge gclk) begin
     if (valid_phase) begin
-      s_high       <= 31'(slope * c_high);
-      s_low        <= 31'(slope * c_low);
-      negative_c   <= slope[23] & (phase_c != 14'd0);
-      offset_phi   <= phi;
-      offset_slope <= slope;
+      s_low_low         <= slope[11:0] * phase_c[6:0];
+      s_low_high        <= 17'(slope[11:0] * phase_c[13:7]);
+      s_high_low        <= 12'(slope[23:12] * phase_c[6:0]);
+      s_high_high       <= 5'(slope[16:12] * phase_c[11:7]);
+      negative_c        <= slope[23] & (phase_c != 14'd0);
+      offset_part_phi   <= phi;
+      offset_part_slope <= slope;
     end
   end
 
-  // Stage 6: s * C, of which only the low 24 bits reach A0
+  // Stage 7: the low and high halves of the slope
+  logic [23:0]        offset_low;
+  logic [11:0]        offset_high;
+  logic               pair_negative_c;
+  logic [15:0]        offset_pair_phi;
+  logic signed [23:0] offset_pair_slope;
+
+  always_ff @(posedge gclk) begin
+    if (valid_offset_part) begin
+      offset_low        <= {5'd0, s_low_low} + {s_low_high, 7'd0};
+      offset_high       <= s_high_low + {s_high_high, 7'd0};
+      pair_negative_c   <= negative_c;
+      offset_pair_phi   <= offset_part_phi;
+      offset_pair_slope <= offset_part_slope;
+    end
+  end
+
+  // Stage 8: s * C modulo 2^24
   logic [23:0]        c_full;
   logic               round_negative_c;
   logic [15:0]        final_phi;
   logic signed [23:0] final_slope;
 
   always_ff @(posedge gclk) begin
-    if (valid_offset_product) begin
-      c_full           <= 24'((31'(s_high) <<< 7) + s_low);
-      round_negative_c <= negative_c;
-      final_phi        <= offset_phi;
-      final_slope      <= offset_slope;
+    if (valid_offset_pair) begin
+      c_full           <= offset_low + {offset_high, 12'd0};
+      round_negative_c <= pair_negative_c;
+      final_phi        <= offset_pair_phi;
+      final_slope      <= offset_pair_slope;
     end
   end
 
-  // Stage 7: descriptor and PHASE register
+  // Stage 9: descriptor and PHASE register
   logic        carry_c;
   logic [19:0] start_phase;
   logic [19:0] slope_status;
