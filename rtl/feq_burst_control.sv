@@ -134,6 +134,19 @@ module feq_burst_control (
   // Beats of a burst
   // ==========================================================================
 
+  // The first beat is handled as beat 0 in the cycle that its burst begins,
+  // so a burst start costs no input cycle. The beat count is left at 0
+  // whenever the input leaves a burst.
+  logic begin_burst;
+  logic current_live;
+  logic current_bank;
+  logic current_pending;
+
+  assign begin_burst     = start_live | start_dropped;
+  assign current_live    = begin_burst ? start_live : live;
+  assign current_bank    = begin_burst ? (take_shadow ? ~active_bank : active_bank) : burst_bank;
+  assign current_pending = begin_burst | first_pending;
+
   logic in_burst;
   logic at_end;
   logic framing_first;
@@ -143,22 +156,24 @@ module feq_burst_control (
   logic buffer_ok;
   logic advance;
   logic issue;
+  logic malformed_now;
   logic lose_live;
 
-  assign in_burst      = (mode == BURST) & head_valid;
+  assign in_burst      = head_valid & ((mode == BURST) | begin_burst);
   assign at_end        = count == 9'd511;
-  assign framing_first = in_burst & head_first & ~first_pending;
+  assign framing_first = in_burst & head_first & ~current_pending;
   assign framing_last  = in_burst & ~framing_first & (head_tlast != at_end);
   assign beat          = in_burst & ~framing_first & ~framing_last;
 
   // A live beat waits for its table macro and for its symbol buffer macro.
-  // A dropped burst is only tracked for framing.
-  assign table_ok  = macro_ready[{burst_bank, count[8]}];
-  assign buffer_ok = ~sbuf_busy[{write_half, count[8]}];
-  assign advance   = beat & (~live | (table_ok & buffer_ok));
-  assign issue     = advance & live & ~active_malformed;
-
-  assign lose_live = live & (mode == BURST) & (framing_first | framing_last | active_malformed);
+  // A dropped burst is only tracked for framing. A malformed-table report
+  // in the cycle that a burst begins belongs to the table used before.
+  assign table_ok      = macro_ready[{current_bank, count[8]}];
+  assign buffer_ok     = ~sbuf_busy[{write_half, count[8]}];
+  assign advance       = beat & (~current_live | (table_ok & buffer_ok));
+  assign malformed_now = active_malformed & (mode == BURST);
+  assign issue         = advance & current_live & ~malformed_now;
+  assign lose_live     = current_live & (framing_first | framing_last | malformed_now);
 
   assign pop = ((mode == IDLE) & head_valid & ~head_first) | framing_last | advance;
 
@@ -175,40 +190,22 @@ module feq_burst_control (
       first_pending <= 1'b0;
       count         <= 9'd0;
     end else begin
-      case (mode)
-        IDLE: begin
-          if (start_wait) begin
-            mode <= WAIT;
-          end else if (decide) begin
-            mode          <= BURST;
-            live          <= start_live;
-            first_pending <= 1'b1;
-            count         <= 9'd0;
-          end
-        end
+      if (framing_first | framing_last) begin
+        mode  <= IDLE;
+        count <= 9'd0;
+      end else if (advance) begin
+        mode          <= (at_end & head_last_symbol) ? IDLE : BURST;
+        first_pending <= 1'b0;
+        count         <= count + 9'd1;
+      end else if (begin_burst) begin
+        mode          <= BURST;
+        first_pending <= 1'b1;
+      end else if (start_wait) begin
+        mode <= WAIT;
+      end
 
-        WAIT: begin
-          if (start_live | start_dropped) begin
-            mode          <= BURST;
-            live          <= start_live;
-            first_pending <= 1'b1;
-            count         <= 9'd0;
-          end
-        end
-
-        default: begin
-          if (framing_first | framing_last) begin
-            mode <= IDLE;
-          end else if (advance) begin
-            first_pending <= 1'b0;
-            count         <= count + 9'd1;
-            if (at_end & head_last_symbol)
-              mode <= IDLE;
-          end
-          if (lose_live)
-            live <= 1'b0;
-        end
-      endcase
+      if (begin_burst | (mode == BURST))
+        live <= current_live & ~lose_live;
     end
   end
 
@@ -225,10 +222,10 @@ module feq_burst_control (
   end
 
   always_ff @(posedge clk) begin
-    if (decide)
+    if (begin_burst) begin
       burst_terminal <= head_terminal;
-    if (start_live)
-      burst_bank <= take_shadow ? ~active_bank : active_bank;
+      burst_bank     <= current_bank;
+    end
   end
 
   // ==========================================================================
@@ -244,7 +241,7 @@ module feq_burst_control (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      issue_macro <= {burst_bank, count[8]};
+      issue_macro <= {current_bank, count[8]};
       issue_index <= count;
       issue_data  <= head_data[47:0];
       issue_half  <= write_half;
