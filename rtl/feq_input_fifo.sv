@@ -58,35 +58,35 @@ module feq_input_fifo #(
   // Queue
   // ==========================================================================
 
+  // Entry 0 is the head, so the consumer decodes a register and not a read
+  // multiplexer. A pop moves the entries up by one, and only entries that
+  // hold a beat are loaded.
   logic [WIDTH-1:0] entry [4];
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
   logic [2:0]       count;
   logic [2:0]       count_next;
-
-  always_ff @(posedge clk) begin
-    if (push)
-      entry[write_pointer] <= data_pin;
-  end
+  logic [2:0]       fill;
 
   assign count_next = count + {2'd0, push} - {2'd0, pop};
+  assign fill       = count - {2'd0, pop};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      write_pointer <= 2'd0;
-      read_pointer  <= 2'd0;
-      count         <= 3'd0;
-    end else begin
-      if (push)
-        write_pointer <= write_pointer + 2'd1;
-      if (pop)
-        read_pointer <= read_pointer + 2'd1;
-      count <= count_next;
+    for (int i = 0; i < 4; i++) begin
+      if (push && (fill == 3'(i)))
+        entry[i] <= data_pin;
+      else if (pop && (3'(i + 1) < count))
+        entry[i] <= entry[(i + 1) % 4];
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst)
+      count <= 3'd0;
+    else
+      count <= count_next;
+  end
+
   assign head_valid = count != 3'd0;
-  assign head_data  = entry[read_pointer];
+  assign head_data  = entry[0];
 
   // ==========================================================================
   // Ready credit
