@@ -102,8 +102,8 @@ module feq_burst_control (
   assign terminal_match = shadow_terminal == head_terminal;
   assign active_match   = active_valid & (active_table_id == head_table_id) & (active_terminal == head_terminal);
 
-  // The first beat of a burst is judged in IDLE and left at the head. While
-  // it waits, every table that starts in the shadow bank is judged again.
+  // A first beat is judged in IDLE. While it waits at the head for its
+  // table, every table that starts in the shadow bank is judged again.
   logic decide;
   logic judge;
   logic timeout;

@@ -212,26 +212,31 @@ module feq_pilot_estimator (
   // Phase and slope
   // ==========================================================================
 
+  // Only one symbol is solved at a time, and the next one starts at least
+  // 512 cycles later. Every stage register therefore holds its value for
+  // the rest of the solve, and later stages read it there instead of
+  // copying it along.
+
   // Stage 1: angle difference and the bank's constants
-  logic [15:0]        delta_theta_lo;
-  logic [15:0]        delta_theta_hi;
+  logic [15:0]        solve_theta_lo;
+  logic [15:0]        solve_theta_hi;
   logic signed [15:0] delta;
-  logic [12:0]        delta_f;
-  logic [20:0]        delta_r;
-  logic [13:0]        delta_c;
-  logic               delta_has_lo;
-  logic               delta_has_hi;
+  logic [12:0]        solve_f;
+  logic [20:0]        solve_r;
+  logic [13:0]        solve_c;
+  logic               solve_has_lo;
+  logic               solve_has_hi;
 
   always_ff @(posedge gclk) begin
     if (load_delta) begin
-      delta_theta_lo <= theta_lo;
-      delta_theta_hi <= theta_hi;
+      solve_theta_lo <= theta_lo;
+      solve_theta_hi <= theta_hi;
       delta          <= signed'(theta_hi - theta_lo);
-      delta_f        <= const_f;
-      delta_r        <= const_r;
-      delta_c        <= const_c;
-      delta_has_lo   <= const_has_lo;
-      delta_has_hi   <= const_has_hi;
+      solve_f        <= const_f;
+      solve_r        <= const_r;
+      solve_c        <= const_c;
+      solve_has_lo   <= const_has_lo;
+      solve_has_hi   <= const_has_hi;
     end
   end
 
@@ -249,32 +254,22 @@ module feq_pilot_estimator (
   logic signed [18:0] r_high_high;
   logic               negative_f;
   logic               negative_r;
-  logic [15:0]        part_theta_lo;
-  logic [15:0]        part_theta_hi;
-  logic [13:0]        part_c;
-  logic               part_has_lo;
-  logic               part_has_hi;
 
   assign delta_high = delta[15:8];
   assign delta_low  = {1'b0, delta[7:0]};
 
   always_ff @(posedge gclk) begin
     if (valid_delta) begin
-      f_low_low     <= 16'(signed'({1'b0, delta_f[6:0]}) * delta_low);
-      f_low_high    <= 16'(signed'({1'b0, delta_f[6:0]}) * delta_high);
-      f_high_low    <= 15'(signed'({1'b0, delta_f[12:7]}) * delta_low);
-      f_high_high   <= 15'(signed'({1'b0, delta_f[12:7]}) * delta_high);
-      r_low_low     <= 20'(signed'({1'b0, delta_r[10:0]}) * delta_low);
-      r_low_high    <= 20'(signed'({1'b0, delta_r[10:0]}) * delta_high);
-      r_high_low    <= 19'(signed'({1'b0, delta_r[20:11]}) * delta_low);
-      r_high_high   <= 19'(signed'({1'b0, delta_r[20:11]}) * delta_high);
-      negative_f    <= delta[15] & (delta_f != 13'd0);
-      negative_r    <= delta[15] & (delta_r != 21'd0);
-      part_theta_lo <= delta_theta_lo;
-      part_theta_hi <= delta_theta_hi;
-      part_c        <= delta_c;
-      part_has_lo   <= delta_has_lo;
-      part_has_hi   <= delta_has_hi;
+      f_low_low   <= 16'(signed'({1'b0, solve_f[6:0]}) * delta_low);
+      f_low_high  <= 16'(signed'({1'b0, solve_f[6:0]}) * delta_high);
+      f_high_low  <= 15'(signed'({1'b0, solve_f[12:7]}) * delta_low);
+      f_high_high <= 15'(signed'({1'b0, solve_f[12:7]}) * delta_high);
+      r_low_low   <= 20'(signed'({1'b0, solve_r[10:0]}) * delta_low);
+      r_low_high  <= 20'(signed'({1'b0, solve_r[10:0]}) * delta_high);
+      r_high_low  <= 19'(signed'({1'b0, solve_r[20:11]}) * delta_low);
+      r_high_high <= 19'(signed'({1'b0, solve_r[20:11]}) * delta_high);
+      negative_f  <= delta[15] & (solve_f != 13'd0);
+      negative_r  <= delta[15] & (solve_r != 21'd0);
     end
   end
 
@@ -283,27 +278,13 @@ module feq_pilot_estimator (
   logic signed [22:0] f_high;
   logic signed [27:0] r_low;
   logic signed [26:0] r_high;
-  logic               pair_negative_f;
-  logic               pair_negative_r;
-  logic [15:0]        pair_theta_lo;
-  logic [15:0]        pair_theta_hi;
-  logic [13:0]        pair_c;
-  logic               pair_has_lo;
-  logic               pair_has_hi;
 
   always_ff @(posedge gclk) begin
     if (valid_part) begin
-      f_low           <= (24'(f_low_high) <<< 8) + 24'(f_low_low);
-      f_high          <= (23'(f_high_high) <<< 8) + 23'(f_high_low);
-      r_low           <= (28'(r_low_high) <<< 8) + 28'(r_low_low);
-      r_high          <= (27'(r_high_high) <<< 8) + 27'(r_high_low);
-      pair_negative_f <= negative_f;
-      pair_negative_r <= negative_r;
-      pair_theta_lo   <= part_theta_lo;
-      pair_theta_hi   <= part_theta_hi;
-      pair_c          <= part_c;
-      pair_has_lo     <= part_has_lo;
-      pair_has_hi     <= part_has_hi;
+      f_low  <= (24'(f_low_high) <<< 8) + 24'(f_low_low);
+      f_high <= (23'(f_high_high) <<< 8) + 23'(f_high_low);
+      r_low  <= (28'(r_low_high) <<< 8) + 28'(r_low_low);
+      r_high <= (27'(r_high_high) <<< 8) + 27'(r_high_low);
     end
   end
 
@@ -311,25 +292,11 @@ module feq_pilot_estimator (
   // rnd(delta * R, 16) is left to the next stage, as a carry into its adder.
   logic signed [27:0] f_full;
   logic signed [37:0] r_full;
-  logic               round_negative_f;
-  logic               round_negative_r;
-  logic [15:0]        sum_theta_lo;
-  logic [15:0]        sum_theta_hi;
-  logic [13:0]        sum_c;
-  logic               sum_has_lo;
-  logic               sum_has_hi;
 
   always_ff @(posedge gclk) begin
     if (valid_pair) begin
-      f_full           <= (28'(f_high) <<< 7) + 28'(f_low);
-      r_full           <= (38'(r_high) <<< 11) + 38'(r_low);
-      round_negative_f <= pair_negative_f;
-      round_negative_r <= pair_negative_r;
-      sum_theta_lo     <= pair_theta_lo;
-      sum_theta_hi     <= pair_theta_hi;
-      sum_c            <= pair_c;
-      sum_has_lo       <= pair_has_lo;
-      sum_has_hi       <= pair_has_hi;
+      f_full <= (28'(f_high) <<< 7) + 28'(f_low);
+      r_full <= (38'(r_high) <<< 11) + 38'(r_low);
     end
   end
 
@@ -343,26 +310,25 @@ module feq_pilot_estimator (
   logic signed [21:0] slope_raw;
   logic [15:0]        phi;
   logic signed [23:0] slope;
-  logic [13:0]        phase_c;
 
-  assign carry_f    = f_full[11] & (~round_negative_f | (f_full[10:0] != 11'd0));
-  assign carry_r    = r_full[15] & (~round_negative_r | (r_full[14:0] != 15'd0));
-  assign phase_step = sum_theta_lo + f_full[27:12] + {15'd0, carry_f};
+  assign carry_f    = f_full[11] & (~negative_f | (f_full[10:0] != 11'd0));
+  assign carry_r    = r_full[15] & (~negative_r | (r_full[14:0] != 15'd0));
+  assign phase_step = solve_theta_lo + f_full[27:12] + {15'd0, carry_f};
   assign slope_raw  = r_full[37:16] + {21'd0, carry_r};
 
   always_ff @(posedge gclk) begin
     if (valid_full) begin
-      case ({sum_has_lo, sum_has_hi})
+      case ({solve_has_lo, solve_has_hi})
         2'b11: begin
           phi   <= phase_step;
           slope <= 24'(slope_raw);
         end
         2'b10: begin
-          phi   <= sum_theta_lo;
+          phi   <= solve_theta_lo;
           slope <= 24'sd0;
         end
         2'b01: begin
-          phi   <= sum_theta_hi;
+          phi   <= solve_theta_hi;
           slope <= 24'sd0;
         end
         default: begin
@@ -370,7 +336,6 @@ module feq_pilot_estimator (
           slope <= 24'sd0;
         end
       endcase
-      phase_c <= sum_c;
     end
   end
 
@@ -381,56 +346,39 @@ module feq_pilot_estimator (
   // Stage 6: slope times centroid. Only the low 24 bits of s * C reach A0,
   // so the product is taken modulo 2^24 from unsigned 12 x 7 pieces and the
   // sign enters only through the rounding.
-  logic [18:0]        s_low_low;
-  logic [16:0]        s_low_high;
-  logic [11:0]        s_high_low;
-  logic [4:0]         s_high_high;
-  logic               negative_c;
-  logic [15:0]        offset_part_phi;
-  logic signed [23:0] offset_part_slope;
+  logic [18:0] s_low_low;
+  logic [16:0] s_low_high;
+  logic [11:0] s_high_low;
+  logic [4:0]  s_high_high;
+  logic        negative_c;
 
   always_ff @(posedge gclk) begin
     if (valid_phase) begin
-      s_low_low         <= slope[11:0] * phase_c[6:0];
-      s_low_high        <= 17'(slope[11:0] * phase_c[13:7]);
-      s_high_low        <= 12'(slope[23:12] * phase_c[6:0]);
-      s_high_high       <= 5'(slope[16:12] * phase_c[11:7]);
-      negative_c        <= slope[23] & (phase_c != 14'd0);
-      offset_part_phi   <= phi;
-      offset_part_slope <= slope;
+      s_low_low   <= slope[11:0] * solve_c[6:0];
+      s_low_high  <= 17'(slope[11:0] * solve_c[13:7]);
+      s_high_low  <= 12'(slope[23:12] * solve_c[6:0]);
+      s_high_high <= 5'(slope[16:12] * solve_c[11:7]);
+      negative_c  <= slope[23] & (solve_c != 14'd0);
     end
   end
 
   // Stage 7: the low and high halves of the slope
-  logic [23:0]        offset_low;
-  logic [11:0]        offset_high;
-  logic               pair_negative_c;
-  logic [15:0]        offset_pair_phi;
-  logic signed [23:0] offset_pair_slope;
+  logic [23:0] offset_low;
+  logic [11:0] offset_high;
 
   always_ff @(posedge gclk) begin
     if (valid_offset_part) begin
-      offset_low        <= {5'd0, s_low_low} + {s_low_high, 7'd0};
-      offset_high       <= s_high_low + {s_high_high, 7'd0};
-      pair_negative_c   <= negative_c;
-      offset_pair_phi   <= offset_part_phi;
-      offset_pair_slope <= offset_part_slope;
+      offset_low  <= {5'd0, s_low_low} + {s_low_high, 7'd0};
+      offset_high <= s_high_low + {s_high_high, 7'd0};
     end
   end
 
   // Stage 8: s * C modulo 2^24
-  logic [23:0]        c_full;
-  logic               round_negative_c;
-  logic [15:0]        final_phi;
-  logic signed [23:0] final_slope;
+  logic [23:0] c_full;
 
   always_ff @(posedge gclk) begin
-    if (valid_offset_pair) begin
-      c_full           <= offset_low + {offset_high, 12'd0};
-      round_negative_c <= pair_negative_c;
-      final_phi        <= offset_pair_phi;
-      final_slope      <= offset_pair_slope;
-    end
+    if (valid_offset_pair)
+      c_full <= offset_low + {offset_high, 12'd0};
   end
 
   // Stage 9: descriptor and PHASE register
@@ -441,24 +389,24 @@ module feq_pilot_estimator (
 
   // A0 = 16 * phi - rnd(s * C, 4), with the rounding carry folded into the
   // subtraction as 16 * phi + ~offset + ~carry
-  assign carry_c     = c_full[3] & (~round_negative_c | (c_full[2:0] != 3'd0));
-  assign start_phase = {final_phi, 4'd0} + ~c_full[23:4] + {19'd0, ~carry_c};
+  assign carry_c     = c_full[3] & (~negative_c | (c_full[2:0] != 3'd0));
+  assign start_phase = {phi, 4'd0} + ~c_full[23:4] + {19'd0, ~carry_c};
 
-  assign phase_rounded = final_phi[15:4] + {11'd0, final_phi[3]};
+  assign phase_rounded = phi[15:4] + {11'd0, phi[3]};
 
   always_comb begin
-    if (final_slope > 24'sd524287)
+    if (slope > 24'sd524287)
       slope_status = 20'h7FFFF;
-    else if (final_slope < -24'sd524287)
+    else if (slope < -24'sd524287)
       slope_status = 20'h80001;
     else
-      slope_status = final_slope[19:0];
+      slope_status = slope[19:0];
   end
 
   always_ff @(posedge gclk) begin
     if (valid_offset) begin
       sym_a0       <= start_phase;
-      sym_slope    <= final_slope;
+      sym_slope    <= slope;
       sym_half     <= symbol_half;
       sym_terminal <= symbol_terminal;
       sym_last     <= symbol_last;
