@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // feq_divider.sv
-// Restoring divider, one quotient bit a cycle
+// Non-restoring divider, one quotient bit a cycle
 // ----------------------------------------------------------------------------
 
 module feq_divider #(

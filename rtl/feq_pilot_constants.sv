@@ -49,7 +49,7 @@ module feq_pilot_constants (
   assign even       = {index, 1'b0};
   assign gap        = 10'd512 - even;
 
-  // Subcarrier indices of the word's pilots, less the odd pilot's 1
+  // Sum of 2w over the word's pilots, to which the odd pilot adds 1
   always_comb begin
     case (pilots)
       2'd1:    index_sum = {1'b0, even};
@@ -58,7 +58,7 @@ module feq_pilot_constants (
     endcase
   end
 
-  // 512 - k of the word's lower pilots, plus the odd pilot's 1
+  // Sum of 512 - 2w over the word's pilots, from which the odd pilot takes 1
   always_comb begin
     case (pilots)
       2'd1:    gap_sum = {1'b0, gap};
@@ -197,9 +197,8 @@ module feq_pilot_constants (
     end
   end
 
-  // Numerators with the rounding half of the divisor folded in. The half is
-  // below the weight of the scaled term in F and R, so those two are plain
-  // concatenations.
+  // Numerators with the rounding half of the divisor folded in. Only the
+  // bits that overlap the scaled term are added, and in F none do.
   logic [10:0] half_count;
   logic [21:0] numerator_f;
   logic [22:0] numerator_c;
