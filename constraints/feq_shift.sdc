@@ -94,6 +94,8 @@ set_input_delay  {*}$clk_outside -max 2000 $clk_scan_inputs
 set_input_delay  {*}$clk_outside -min 0    $clk_scan_inputs
 set_output_delay {*}$clk_outside -max 2000 $clk_scan_outputs
 set_output_delay {*}$clk_outside -min 0    $clk_scan_outputs
+# The scan enable and the test mode reach both domains, but they are timed
+# on clk alone. Their paths into pclk registers are crossings, bounded below.
 set_input_delay  {*}$clk_outside -max 2000 $test_inputs
 set_input_delay  {*}$clk_outside -min 0    $test_inputs
 
@@ -122,8 +124,6 @@ set_input_delay  {*}$pclk_outside -max 2000 $pclk_scan_inputs
 set_input_delay  {*}$pclk_outside -min 0    $pclk_scan_inputs
 set_output_delay {*}$pclk_outside -max 2000 $pclk_scan_outputs
 set_output_delay {*}$pclk_outside -min 0    $pclk_scan_outputs
-set_input_delay  {*}$pclk_outside -max 2000 $test_inputs -add_delay
-set_input_delay  {*}$pclk_outside -min 0    $test_inputs -add_delay
 
 # --------------------------------------------------------------------
 # Crossings and asynchronous resets
