@@ -1,0 +1,135 @@
+// ----------------------------------------------------------------------------
+// feq_demap_axis.sv
+// Max-log LLRs of one Gray-coded PAM axis
+// ----------------------------------------------------------------------------
+
+module feq_demap_axis (
+  input  logic               clk,
+  input  logic signed [11:0] sample,
+  input  logic [2:0]         bits,
+  input  logic [3:0]         scale,
+  output logic [24:0]        llrs
+);
+
+  // ==========================================================================
+  // Shared gain
+  // ==========================================================================
+
+  logic [3:0] gain_first;
+  logic [3:0] gain_second;
+
+  always_ff @(posedge clk) begin
+    gain_first  <= scale;
+    gain_second <= gain_first;
+  end
+
+  // ==========================================================================
+  // One slot for each label bit, slot 0 being the MSB
+  // ==========================================================================
+
+  // Slot k serves bit j = bits - 1 - k of the label. With z = y + 2048,
+  // bit j of the nearest level t is z[11-k], and the distance D of the
+  // specification reduces to 4096 * a * (a - 1) + 2 * a * f, where a is
+  // the level distance to the nearest competitor and f the position of
+  // z inside its level on a 4096 scale. A distance a of 5 or more
+  // always saturates.
+  for (genvar k = 0; k < 5; k++) begin : g_slot
+
+    logic               active;
+    logic signed [11:0] value;
+    logic [11:0]        offset;
+    logic               side;
+    logic               upper;
+    logic [11:0]        below;
+    logic [2:0]         low_bits;
+    logic [15:0]        aligned;
+    logic [3:0]         low_mask;
+    logic [3:0]         level;
+    logic [12:0]        fraction;
+
+    assign active = (bits > 3'(k));
+    assign value  = active ? sample : 12'sd0;
+    assign offset = {~value[11], value[10:0]};
+    assign side   = offset[11-k];
+    if (k == 0) begin : g_top
+      assign upper = 1'b0;
+    end else begin : g_inner
+      assign upper = offset[12-k];
+    end
+
+    // Bits of z below the label bit, then aligned by the low label bits
+    assign below    = 12'(offset << (k + 1));
+    assign low_bits = bits - 3'd1 - 3'(k);
+    assign aligned  = {4'b0000, below} << low_bits;
+    assign low_mask = 4'((5'd1 << low_bits) - 5'd1);
+
+    // The competitor lies below when the label bit is 1, else above
+    assign level    = side ? aligned[15:12] : (aligned[15:12] ^ low_mask);
+    assign fraction = side ? {1'b0, aligned[11:0]} : ({1'b0, ~aligned[11:0]} + 13'd1);
+
+    // First stage, isolated for inactive slots
+    logic [14:0] weight;
+    logic [1:0]  distance;
+    logic        far;
+    logic        negative;
+
+    always_ff @(posedge clk) begin
+      weight   <= '0;
+      distance <= '0;
+      far      <= 1'b0;
+      negative <= 1'b0;
+      if (active) begin
+        weight   <= {level[1:0], 12'd0} + {1'b0, fraction, 1'b0};
+        distance <= level[1:0];
+        far      <= (level[3:2] != 2'd0);
+        negative <= side ^ upper;
+      end
+    end
+
+    // Weight times the level distance
+    logic [16:0] multiple;
+    logic [15:0] product_input;
+    logic        product_far;
+    logic        product_negative;
+
+    always_comb begin
+      case (distance)
+        2'd0:    multiple = {2'b00, weight};
+        2'd1:    multiple = {1'b0, weight, 1'b0};
+        2'd2:    multiple = {2'b00, weight} + {1'b0, weight, 1'b0};
+        default: multiple = {weight, 2'b00};
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      product_input    <= multiple[15:0];
+      product_far      <= far || multiple[16];
+      product_negative <= negative;
+    end
+
+    // Gain of scale + 1 and rounding at bit 12
+    logic [8:0]  product_top;
+    logic [8:0]  product_high;
+    logic        result_far;
+    logic        result_negative;
+
+    assign product_top = 9'((product_input * gain_second + 21'(product_input) + 21'd2048) >> 12);
+
+    always_ff @(posedge clk) begin
+      product_high    <= product_top;
+      result_far      <= product_far;
+      result_negative <= product_negative;
+    end
+
+    // Saturate to 15 and apply the label sign
+    logic [4:0] magnitude;
+
+    assign magnitude = (result_far || (product_high[8:4] != 5'd0)) ? 5'd15 : {1'b0, product_high[3:0]};
+
+    always_ff @(posedge clk) begin
+      llrs[5*k +: 5] <= result_negative ? -magnitude : magnitude;
+    end
+
+  end
+
+endmodule
