@@ -27,29 +27,40 @@ module feq_demap_axis (
   // One slot for each label bit, slot 0 being the MSB
   // ==========================================================================
 
-  // Slot k serves bit j = bits - 1 - k of the label. With z = y + 2048,
-  // bit j of the nearest level t is z[11-k], and the distance D of the
-  // specification reduces to 4096 * a * (a - 1) + 2 * a * f, where a is
-  // the level distance to the nearest competitor and f the position of
-  // z inside its level on a 4096 scale. A distance a of 5 or more
-  // always saturates.
+  // Slot k serves bit j = bits - 1 - k of the label. Inside the outer
+  // levels, with z = 2 * (y + 1024), bit j of the nearest level t is
+  // z[11-k], and the distance D of the specification reduces to
+  // 4096 * a * (a - 1) + 2 * a * f, where a is the level distance to the
+  // nearest competitor and f the position of z inside its level on a
+  // 4096 scale. A distance a of 5 or more always saturates.
+  //
+  // Beyond +-1024 the nearest level is an outer one, a is 2^j, and the
+  // result is 8192 for j = 0 or 24576 for j = 1 plus the overshoot d
+  // shifted by m + 2 + j. Larger j always saturates there.
   for (genvar k = 0; k < 5; k++) begin : g_slot
 
     logic               active;
     logic signed [11:0] value;
+    logic               above;
+    logic               below;
     logic [11:0]        offset;
     logic               side;
     logic               upper;
-    logic [11:0]        below;
+    logic [11:0]        low_part;
     logic [2:0]         low_bits;
     logic [15:0]        aligned;
     logic [3:0]         low_mask;
     logic [3:0]         level;
     logic [12:0]        fraction;
+    logic [9:0]         overshoot;
+    logic [3:0]         clip_shift;
+    logic [17:0]        spread;
 
     assign active = (bits > 3'(k));
     assign value  = active ? sample : 12'sd0;
-    assign offset = {~value[11], value[10:0]};
+    assign above  = !value[11] && value[10];
+    assign below  = value[11] && !value[10];
+    assign offset = {~value[10], value[9:0], 1'b0};
     assign side   = offset[11-k];
     if (k == 0) begin : g_top
       assign upper = 1'b0;
@@ -58,47 +69,64 @@ module feq_demap_axis (
     end
 
     // Bits of z below the label bit, then aligned by the low label bits
-    assign below    = 12'(offset << (k + 1));
+    assign low_part = 12'(offset << (k + 1));
     assign low_bits = bits - 3'd1 - 3'(k);
-    assign aligned  = {4'b0000, below} << low_bits;
+    assign aligned  = {4'b0000, low_part} << low_bits;
     assign low_mask = 4'((5'd1 << low_bits) - 5'd1);
 
     // The competitor lies below when the label bit is 1, else above
     assign level    = side ? aligned[15:12] : (aligned[15:12] ^ low_mask);
     assign fraction = side ? {1'b0, aligned[11:0]} : ({1'b0, ~aligned[11:0]} + 13'd1);
 
+    // Overshoot beyond the outer level
+    assign overshoot  = above ? value[9:0] : (~value[9:0] + 10'd1);
+    assign clip_shift = {bits, 1'b1} - 4'(k);
+    assign spread     = {8'd0, overshoot} << clip_shift;
+
     // First stage, isolated for inactive slots
-    logic [14:0] weight;
+    logic [15:0] weight;
     logic [1:0]  distance;
+    logic        clipped;
     logic        far;
     logic        negative;
 
     always_ff @(posedge clk) begin
       weight   <= '0;
       distance <= '0;
+      clipped  <= 1'b0;
       far      <= 1'b0;
       negative <= 1'b0;
-      if (active) begin
-        weight   <= {level[1:0], 12'd0} + {1'b0, fraction, 1'b0};
+      if (active && (above || below)) begin
+        weight   <= spread[15:0];
+        distance <= {1'b0, low_bits[0]};
+        clipped  <= 1'b1;
+        far      <= (low_bits > 3'd1) || (spread[17:16] != 2'd0);
+        negative <= above && (k == 0);
+      end else if (active) begin
+        weight   <= {2'b00, level[1:0], 12'd0} + {2'b00, fraction, 1'b0};
         distance <= level[1:0];
         far      <= (level[3:2] != 2'd0);
         negative <= side ^ upper;
       end
     end
 
-    // Weight times the level distance
+    // Weight times the level distance, or the outer level offset
     logic [16:0] multiple;
     logic [15:0] product_input;
     logic        product_far;
     logic        product_negative;
 
     always_comb begin
-      case (distance)
-        2'd0:    multiple = {2'b00, weight};
-        2'd1:    multiple = {1'b0, weight, 1'b0};
-        2'd2:    multiple = {2'b00, weight} + {1'b0, weight, 1'b0};
-        default: multiple = {weight, 2'b00};
-      endcase
+      if (clipped) begin
+        multiple = {1'b0, weight} + (distance[0] ? 17'd24576 : 17'd8192);
+      end else begin
+        case (distance)
+          2'd0:    multiple = {1'b0, weight};
+          2'd1:    multiple = {weight, 1'b0};
+          2'd2:    multiple = {1'b0, weight} + {weight, 1'b0};
+          default: multiple = {weight[14:0], 2'b00};
+        endcase
+      end
     end
 
     always_ff @(posedge clk) begin
