@@ -1,6 +1,32 @@
 {
   "top": "feq",
   "files": [
+    "rtl/feq_apb.sv",
+    "rtl/feq_back.sv",
+    "rtl/feq_burst_control.sv",
+    "rtl/feq_clock_gate.sv",
+    "rtl/feq_cordic.sv",
+    "rtl/feq_core_regs.sv",
+    "rtl/feq_demap_axis.sv",
+    "rtl/feq_demap_lane.sv",
+    "rtl/feq_divider.sv",
+    "rtl/feq_eq_lane.sv",
+    "rtl/feq_front.sv",
+    "rtl/feq_input_fifo.sv",
+    "rtl/feq_llr_output.sv",
+    "rtl/feq_llr_packer.sv",
+    "rtl/feq_pilot_constants.sv",
+    "rtl/feq_pilot_estimator.sv",
+    "rtl/feq_reset_sync.sv",
+    "rtl/feq_rot_lane.sv",
+    "rtl/feq_sbuf_reader.sv",
+    "rtl/feq_sbuf_writer.sv",
+    "rtl/feq_sincos_rom.sv",
+    "rtl/feq_sram_256x64.sv",
+    "rtl/feq_symbol_buffer.sv",
+    "rtl/feq_sync.sv",
+    "rtl/feq_table_loader.sv",
+    "rtl/feq_table_memory.sv",
     "rtl/feq.sv"
   ],
   "inc": [],
