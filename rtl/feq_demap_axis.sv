@@ -23,6 +23,11 @@ module feq_demap_axis (
     gain_second <= gain_first;
   end
 
+  // Distance beyond the outer level, shared by the slots
+  logic [9:0] overshoot;
+
+  assign overshoot = sample[10] ? sample[9:0] : (~sample[9:0] + 10'd1);
+
   // ==========================================================================
   // One slot for each label bit, slot 0 being the MSB
   // ==========================================================================
@@ -52,7 +57,7 @@ module feq_demap_axis (
     logic [3:0]         low_mask;
     logic [3:0]         level;
     logic [12:0]        fraction;
-    logic [9:0]         overshoot;
+    logic [9:0]         slot_overshoot;
     logic [3:0]         clip_shift;
     logic [17:0]        spread;
 
@@ -79,9 +84,9 @@ module feq_demap_axis (
     assign fraction = side ? {1'b0, aligned[11:0]} : ({1'b0, ~aligned[11:0]} + 13'd1);
 
     // Overshoot beyond the outer level
-    assign overshoot  = above ? value[9:0] : (~value[9:0] + 10'd1);
-    assign clip_shift = {bits, 1'b1} - 4'(k);
-    assign spread     = {8'd0, overshoot} << clip_shift;
+    assign slot_overshoot = active ? overshoot : 10'd0;
+    assign clip_shift     = {bits, 1'b1} - 4'(k);
+    assign spread         = {8'd0, slot_overshoot} << clip_shift;
 
     // First stage, isolated for inactive slots
     logic [15:0] weight;
