@@ -42,3 +42,44 @@ picture: place
 	PICTURE_DB=$(FLOW_RESULTS)/3_place.odb PICTURE_BOXES=$(FLOW_WORK)/3_place.boxes \
 	  openroad -no_init -exit flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(FLOW_WORK)/3_place.boxes build/feq_place.png
+
+# --------------------------------------------------------------------
+# Model, bench and checks
+# --------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/feq.toml
+CI_CHECKS      := lock,design,bench,mutants
+
+.PHONY: model vectors signoff-function global-place check-floorplan check-floorplan-fault early-global ci
+
+model:
+	$(PYTHON_EXE) -m pytest -q tests/test_model.py
+
+vectors:
+	$(PYTHON_EXE) model/gen_vectors.py
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(NUM_CORES) --out build/signoff/function
+
+global-place:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+FLOORPLAN_CHECK = FEQ_FLOW_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan: global-place
+	FEQ_STAGE=floorplan FEQ_ODB=$(FLOW_RESULTS)/2_floorplan.odb $(FLOORPLAN_CHECK)
+	FEQ_STAGE=placed FEQ_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOORPLAN_CHECK)
+
+# The check must fail on a deliberately damaged copy of the placed design.
+check-floorplan-fault: global-place
+	FEQ_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb FEQ_DAMAGED_ODB=$(FLOW_WORK)/damaged.odb \
+	  openroad -no_init -exit tests/faults/damage_floorplan.tcl
+	FEQ_STAGE=placed FEQ_ODB=$(FLOW_WORK)/damaged.odb $(FLOORPLAN_CHECK) > $(FLOW_WORK)/damaged.txt; \
+	  status=$$?; cat $(FLOW_WORK)/damaged.txt; \
+	  test $$status -ne 0 && grep -q "lies in the keep-out" $(FLOW_WORK)/damaged.txt && \
+	  grep -q "T0 is R0, not MY" $(FLOW_WORK)/damaged.txt
+
+early-global: global-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/early
+
+ci: model signoff-function check-floorplan check-floorplan-fault early-global

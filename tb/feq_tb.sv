@@ -298,11 +298,15 @@ module feq_tb;
     $finish;
   endtask
 
-  function automatic logic [31:0] xorshift(inout logic [31:0] state);
-    state = state ^ (state << 13);
-    state = state ^ (state >> 17);
-    state = state ^ (state << 5);
-    return state;
+  // The generator state is passed by value and assigned back by the
+  // caller, because Verilator 5.046 localizes a module variable that is
+  // passed to an inout argument and resets it on every call.
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] next;
+    next = state ^ (state << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
   endfunction
 
   function automatic int unsigned name_hash(input string text);
@@ -738,7 +742,8 @@ module feq_tb;
       end
       tbl_transfers++;
       if (table_gaps) begin
-        draw = xorshift(table_random);
+        table_random = xorshift(table_random);
+        draw = table_random;
         if (draw[2:0] == 3'd0)
           table_gap_left = 1 + int'(draw[5:4]);
       end
@@ -792,7 +797,8 @@ module feq_tb;
       output_stall_left--;
       return 1'b0;
     end
-    draw = xorshift(output_random);
+    output_random = xorshift(output_random);
+    draw = output_random;
     if (draw[7:0] == 8'd0) begin
       output_stall_left = 50 + int'(draw[16:8]);
       return 1'b0;
