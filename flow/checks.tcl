@@ -7,7 +7,7 @@ proc check_constraint_names {sdc} {
   utl::teeStringBegin
   read_sdc $sdc
   set text [utl::teeStringEnd]
-  set missing [regexp -all -inline -line {^.*(STA-0366|STA-0138|STA-0349|STA-0350|STA-0351|not found).*$} $text]
+  set missing [regexp -all -inline -line {^.*(?:STA-0366|STA-0138|STA-0349|STA-0350|STA-0351|not found).*$} $text]
   if {[llength $missing] > 0} {
     utl::error FLW 910 "constraints name objects that do not exist:\n[join $missing \n]"
   }
