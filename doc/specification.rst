@@ -445,7 +445,8 @@ every clock gate open, and closes ``fft_tready``, ``tbl_tready`` and
 after ``rst_n`` falls and open again three cycles at most after it rises.
 While ``rst_n`` is low no beat is accepted or sent, and an APB access to a core
 register completes with ``pslverr``. In test mode the reset synchronizers are
-bypassed.
+bypassed, so ``rst_n`` resets the ``clk`` domain directly and the stream ports
+close in the cycle in which it falls.
 
 A reset of ``clk`` alone loses every table, symbol and LLR in flight and
 returns ``CONTROL`` to its default. The FFT and the MAC keep their streams,

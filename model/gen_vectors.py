@@ -110,9 +110,13 @@ def transmit(rng, profile):
     return point, np.array(bits, dtype=np.int64)
 
 
-def receive(rng, profile, point, phase, slope):
+def receive(rng, profile, point, phase, slope, impulses=0.0):
     rotation = np.exp(1j * (phase + slope * (SUBCARRIER - SUBCARRIERS // 2)))
     noise = NOISE_SIGMA * (rng.standard_normal(SUBCARRIERS) + 1j * rng.standard_normal(SUBCARRIERS))
+    # Impulse noise on a share of the subcarriers drives equalized samples
+    # past the outer constellation levels.
+    hit = rng.random(SUBCARRIERS) < impulses
+    noise = noise + hit * 700 * np.exp(2j * np.pi * rng.random(SUBCARRIERS))
     signal = profile.channel * point * rotation + noise
     i = np.clip(np.round(signal.real), -2048, 2047).astype(np.int64)
     q = np.clip(np.round(signal.imag), -2048, 2047).astype(np.int64)
@@ -156,7 +160,7 @@ class Case:
             self.fft.append((int(self.rng.integers(0, 1 << 48)), 0, 0))
 
     def burst(self, profile, table_id, symbols, phase=None, slope=None,
-              cut=None, tlast_at=None, no_tlast=None):
+              cut=None, tlast_at=None, no_tlast=None, impulses=0.0):
         """Append a burst. The options cut, tlast_at and no_tlast each add a framing fault."""
         user = (profile.terminal & 15) | ((table_id & 15) << 6)
 
@@ -165,7 +169,7 @@ class Case:
             tilt = self.rng.uniform(-3, 3) * DEGREE / SUBCARRIERS if slope is None else slope
             point, bits = transmit(self.rng, profile)
             self.sent[(self.bursts, n)] = bits
-            i, q = receive(self.rng, profile, point, common, tilt)
+            i, q = receive(self.rng, profile, point, common, tilt, impulses)
             data = symbol_beats(i, q)
 
             for w, value in enumerate(data):
@@ -308,7 +312,7 @@ def case_r9_alternate():
         profile = first if n % 2 == 0 else second
         case.table(profile, n)
         tilt = 2.5 * DEGREE / SUBCARRIERS if n % 2 == 0 else -2.5 * DEGREE / SUBCARRIERS
-        case.burst(profile, n, 1, phase=(-3 if n % 2 else 3) * DEGREE, slope=tilt)
+        case.burst(profile, n, 1, phase=(-3 if n % 2 else 3) * DEGREE, slope=tilt, impulses=0.04)
     return case
 
 
@@ -414,8 +418,9 @@ def write_case(name, segments, expect, model):
     write_hex(folder / "symbols.hex", [
         f"{((symbol.phase & 0xFFF) << 48) | (wrap(symbol.slope, 24) << 24) | (symbol.a0 << 4) | symbol.terminal:016x}"
         for symbol in symbols])
+    last_phase = result.symbols[-1].phase if result.symbols else 0
     info = [len(fft), len(words), len(llr), status[0], status[1], status[2],
-            segments[-1].late_table, len(segments)]
+            segments[-1].late_table, len(segments), last_phase]
     write_hex(folder / "info.hex", [f"{value:08x}" for value in info])
     if len(segments) > 1:
         write_hex(folder / "segments.hex", [f"{a:08x}{b:08x}{c:08x}" for a, b, c in starts])
@@ -451,7 +456,8 @@ def main():
         ("framing", [case_framing()], (dropped | ERROR_FRAMING, 3, 3)),
     ]
 
-    limits = {}
+    # The impulse noise of r9_alternate makes a few percent of its bits wrong.
+    limits = {"r9_alternate": 0.05}
 
     for name, segments, expect in cases:
         ratio = write_case(name, segments, expect, model)

@@ -168,7 +168,7 @@ module feq_tb;
   logic [58:0]  fft_memory    [0:MAX_BEATS-1];
   logic [73:0]  table_memory  [0:MAX_WORDS-1];
   logic [105:0] llr_memory    [0:MAX_OUTPUTS-1];
-  logic [31:0]  info_memory   [0:7];
+  logic [31:0]  info_memory   [0:8];
   logic [95:0]  segment_memory[0:MAX_SEGMENTS-1];
 
   int           fft_count;
@@ -177,6 +177,7 @@ module feq_tb;
   logic [31:0]  expected_error;
   logic [31:0]  expected_drops;
   logic [31:0]  expected_bursts;
+  logic [31:0]  expected_phase;
   logic [31:0]  late_table;
   int           segment_count;
 
@@ -422,6 +423,7 @@ module feq_tb;
     expected_bursts  = info_memory[5];
     late_table       = info_memory[6];
     segment_count    = int'(info_memory[7]);
+    expected_phase   = info_memory[8];
     if (segment_count < 1)
       segment_count = 1;
 
@@ -1382,6 +1384,7 @@ module feq_tb;
       write_register("ERROR", ADDR_ERROR, 32'hF);
       expect_register("ERROR after clearing", ADDR_ERROR, 32'h0);
 
+      test_mode_reset(s);
       control_write_during_rst(s);
       access_during_rst();
       control_write_during_presetn(s);
@@ -1397,6 +1400,26 @@ module feq_tb;
       expect_register("CONTROL before the next segment", ADDR_CONTROL, CONTROL_DEFAULT);
       assert (!irq) else fail($sformatf("irq high before segment %0d", s + 1));
     end
+  endtask
+
+  // In test mode rst_n reaches the registers and the port gates without
+  // the synchronizer, so the stream ports close within the same cycle.
+  task automatic test_mode_reset(input int segment);
+    repeat (20) @(posedge clk);
+    assert (fft_tready && tbl_tready)
+      else fail($sformatf("stream ports not open before the test-mode reset in segment %0d", segment));
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    #(period_ns / 4.0);
+    assert (!fft_tready && !tbl_tready && !llr_valid)
+      else fail($sformatf("a stream port is open with rst_n low in test mode, segment %0d", segment));
+    repeat (4) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    test_mode = 1'b0;
+    repeat (20) @(posedge clk);
   endtask
 
   // ==================================================================
@@ -1477,6 +1500,8 @@ module feq_tb;
     read_register(ADDR_STATUS, status);
     read_register(ADDR_PHASE, phase);
     $display("registers: ERROR %08h STATUS %08h PHASE %08h", error_bits, status, phase);
+    assert (phase == expected_phase)
+      else fail($sformatf("PHASE reads %08h, expected %08h for the last symbol", phase, expected_phase));
 
     repeat (3) @(posedge pclk);
     assert (irq == |error_bits[3:0])
