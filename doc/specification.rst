@@ -51,7 +51,13 @@ The units are listed in data-flow order.
    ============================  ==============================================================
 
 The sine and cosine table has ``SINCOS_ENTRIES`` entries a quarter wave (a
-power of two from 128 to 1,024). It is the only sizing parameter.
+power of two from 128 to 1,024). It is the only sizing parameter, and it is
+set to 128. The first synthesis gave 72,065 cells at 128, 72,600 at 256 and
+75,176 at 1,024 entries (``runs/``), so no table size reaches the planned
+50,000 cells. The smallest table comes nearest, and the planned size of the
+block is corrected to about 72,000 cells. The demapper lanes (about 9,000
+cells each against 4,500 planned) and the LLR output queue (5,600) carry
+most of the difference.
 
 3. Data formats
 ===============

@@ -407,7 +407,7 @@ class Result:
 
 
 class FeqModel:
-    def __init__(self, sincos_entries=256):
+    def __init__(self, sincos_entries=128):
         self.rom = sincos_rom(sincos_entries)
         self.reset()
 

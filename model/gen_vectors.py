@@ -58,11 +58,11 @@ def make_channel(rng):
     return magnitude * np.exp(1j * phase)
 
 
-def make_profile(rng, terminal, data_load, pilots, unused=()):
+def make_profile(rng, terminal, data_load, pilots, unused=(), scales=(4, 16)):
     load = np.asarray(data_load, dtype=np.int64) * np.ones(SUBCARRIERS, dtype=np.int64)
     load[np.asarray(unused, dtype=np.int64)] = 0
     load[np.asarray(pilots, dtype=np.int64)] = PILOT_LOAD
-    scale = rng.integers(4, 16, SUBCARRIERS)
+    scale = rng.integers(scales[0], scales[1], SUBCARRIERS)
     channel = make_channel(rng)
     inverse = 1024 / channel
     coef_i = np.clip(np.round(inverse.real), -2047, 2047).astype(np.int64)
@@ -143,8 +143,8 @@ class Case:
         self.sent = {}
         self.late_table = 0xFFFFFFFF
 
-    def profile(self, terminal, data_load, pilots=STANDARD_PILOTS, unused=()):
-        return make_profile(self.rng, terminal, data_load, pilots, unused)
+    def profile(self, terminal, data_load, pilots=STANDARD_PILOTS, unused=(), scales=(4, 16)):
+        return make_profile(self.rng, terminal, data_load, pilots, unused, scales)
 
     def table(self, profile, table_id, terminal=None, tlast_at=None):
         words = table_words(profile, table_id, terminal)
@@ -306,8 +306,10 @@ def case_r7_notch():
 
 def case_r9_alternate():
     case = Case("r9_alternate", 108)
-    first = case.profile(3, 10)
-    second = case.profile(12, 10, pilots=np.concatenate([40 + 64 * np.arange(7), 520 + 24 * np.arange(21)]))
+    # Low scales keep the LLRs of the impulse-hit samples out of saturation.
+    first = case.profile(3, 10, scales=(0, 16))
+    second = case.profile(12, 10, pilots=np.concatenate([40 + 64 * np.arange(7), 520 + 24 * np.arange(21)]),
+                          scales=(0, 16))
     for n in range(8):
         profile = first if n % 2 == 0 else second
         case.table(profile, n)
@@ -436,7 +438,7 @@ def write_case(name, segments, expect, model):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--sincos-entries", type=int, default=256)
+    parser.add_argument("--sincos-entries", type=int, default=128)
     arguments = parser.parse_args()
     model = FeqModel(arguments.sincos_entries)
     start = time.time()

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module feq_back #(
-  parameter int SINCOS_ENTRIES = 256
+  parameter int SINCOS_ENTRIES = 128
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module feq_rot_lane #(
-  parameter  int SINCOS_ENTRIES = 256,
+  parameter  int SINCOS_ENTRIES = 128,
   localparam int INDEX_BITS     = $clog2(SINCOS_ENTRIES),
   localparam int PHASE_BITS     = INDEX_BITS + 2
 ) (
