@@ -1,0 +1,24 @@
+.. ====================================================================
+.. index.rst   Table of the flow runs
+.. ====================================================================
+
+================
+Mitchell-FEQ runs
+================
+
+Each run below decided something, and each has its own record. Slacks are
+at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup
+uncertainty, ideal clocks before the tree. Hold is before any hold repair.
+
+.. table:: Runs
+
+   ====  ==============================  ============  ========  ======  ===========  ========  =====  =========  ==========================
+   Run   Stage reached                   RTL           WNS (ps)  TNS     Hold (ps)    Overflow  DRC    Area um2   Record
+   ====  ==============================  ============  ========  ======  ===========  ========  =====  =========  ==========================
+   1     Detailed placement              9e16a3e       -52       n/a     not run      n/a       n/a    n/a        ``trial_placement.rst``
+   2     Detailed placement              70f5510       -21       n/a     not run      n/a       n/a    n/a        ``trial_placement.rst``
+   3     Detailed placement              f30c107       +3.75     0       -498 (TNS)   n/a       n/a    9,195 *    ``trial_placement.rst``
+   ====  ==============================  ============  ========  ======  ===========  ========  =====  =========  ==========================
+
+\* Standard-cell area of the synthesized netlist, before scan swap, repair and
+taps.
