@@ -20,7 +20,7 @@ the specification now carries, and the test or run that covers it.
    ====  ========  ====================================================  ====================================================  ==============================================
    ID    Severity  Failing case                                          Fix                                                   Covered by
    ====  ========  ====================================================  ====================================================  ==============================================
-   R1    high      At 4 bits a subcarrier the input, equalizer,           Precision scaled with the load after equalization,    Power script on the full, partial and idle
+   R1    high      At 4 bits a subcarrier the input, equalizer,          Precision scaled with the load after equalization,    Power script on the full, partial and idle
                    rotator and estimator switch as at full load, so      operand isolation of unused subcarriers and of LLR    runs, on the synthesized and the final netlist
                    partial load stays near 79% of full                   slices above the load, unit clock gates
    R2    high      A per-symbol flush costs a 513th beat and the         A symbol never needs more than 512 beats (10,240      Bench run ``long`` (64 symbols, one pilot,

@@ -150,7 +150,7 @@ below.
    ===================================================  ==============================================
    A burst flips onto a table still loading             The input stalls only on a macro that is not
                                                         ready. Loading goes on into the now active bank
-   A burst whose ID and terminal match neither bank      Section 4.3 rules 3 and 4: dropped if the
+   A burst whose ID and terminal match neither bank     Section 4.3 rules 3 and 4: dropped if the
                                                         shadow is newer, else wait for the next table
    A table with the burst's ID but another terminal     Discarded, and the burst is dropped
    The writer reaches a macro that the reader holds     The writer, and so ``fft_tready``, waits

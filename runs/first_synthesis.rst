@@ -14,21 +14,21 @@ not included. The table gives each unit against its planned count.
 
 .. table:: Cells by unit
 
-   ====================================  ========  =========
-   Unit                                  Cells     Planned
-   ====================================  ========  =========
-   Equalizer lanes                       2 x 5,206  2 x 5,500
-   Pilot estimator (both CORDICs)        6,754     5,000
-   Pilot constants (table loader)        1,660     1,000
-   Rotator lanes                         2 x 5,359  2 x 6,000
-   Demapper lanes                        9,009 and 9,035  2 x 4,500
-   LLR packer                            3,799     3,000
-   LLR output queue and skid             5,611     in overhead
-   Input queues (FFT, table)             1,067 and 1,325  in overhead
-   Symbol buffer reader                  1,088     1,000
-   Control, APB and registers            about 2,900  1,800 and 1,200
-   Total, with 8 SRAMs                   72,600    50,000
-   ====================================  ========  =========
+   ================================  =================  =============
+   Unit                              Cells              Planned
+   ================================  =================  =============
+   Equalizer lanes                   2 x 5,206          2 x 5,500
+   Pilot estimator (both CORDICs)    6,754              5,000
+   Pilot constants (table loader)    1,660              1,000
+   Rotator lanes                     2 x 5,359          2 x 6,000
+   Demapper lanes                    9,009 and 9,035    2 x 4,500
+   LLR packer                        3,799              3,000
+   LLR output queue and skid         5,611              in overhead
+   Input queues (FFT, table)         1,067 and 1,325    in overhead
+   Symbol buffer reader              1,088              1,000
+   Control, APB and registers        about 2,900        3,000
+   Total, with 8 SRAMs               72,600             50,000
+   ================================  =================  =============
 
 The table size was then varied with the rest of the RTL unchanged.
 

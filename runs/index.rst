@@ -2,9 +2,9 @@
 .. index.rst   Table of the flow runs
 .. ====================================================================
 
-================
+=================
 Mitchell-FEQ runs
-================
+=================
 
 Each run below decided something, and each has its own record. Slacks are
 at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup

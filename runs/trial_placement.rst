@@ -2,9 +2,9 @@
 .. trial_placement.rst   Trial placement at 889 ps
 .. ====================================================================
 
-======================
+=========================
 Trial placement at 889 ps
-======================
+=========================
 
 The full design was taken through ``make place``: synthesis, scan swap,
 floorplan, macros, power grid, pins, global placement with chain stitching,
