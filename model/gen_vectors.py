@@ -306,15 +306,16 @@ def case_r7_notch():
 
 def case_r9_alternate():
     case = Case("r9_alternate", 108)
-    # Low scales keep the LLRs of the impulse-hit samples out of saturation.
-    first = case.profile(3, 10, scales=(0, 16))
+    # Low scales keep the LLRs of the impulse-hit samples out of saturation,
+    # so the demapper path for samples beyond the outer levels is seen.
+    first = case.profile(3, 10, scales=(0, 4))
     second = case.profile(12, 10, pilots=np.concatenate([40 + 64 * np.arange(7), 520 + 24 * np.arange(21)]),
-                          scales=(0, 16))
+                          scales=(0, 4))
     for n in range(8):
         profile = first if n % 2 == 0 else second
         case.table(profile, n)
         tilt = 2.5 * DEGREE / SUBCARRIERS if n % 2 == 0 else -2.5 * DEGREE / SUBCARRIERS
-        case.burst(profile, n, 1, phase=(-3 if n % 2 else 3) * DEGREE, slope=tilt, impulses=0.04)
+        case.burst(profile, n, 1, phase=(-3 if n % 2 else 3) * DEGREE, slope=tilt, impulses=0.15)
     return case
 
 
@@ -458,8 +459,8 @@ def main():
         ("framing", [case_framing()], (dropped | ERROR_FRAMING, 3, 3)),
     ]
 
-    # The impulse noise of r9_alternate makes a few percent of its bits wrong.
-    limits = {"r9_alternate": 0.05}
+    # The impulse noise of r9_alternate makes about a tenth of its bits wrong.
+    limits = {"r9_alternate": 0.2}
 
     for name, segments, expect in cases:
         ratio = write_case(name, segments, expect, model)
