@@ -83,3 +83,15 @@ early-global: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/early
 
 ci: model signoff-function check-floorplan check-floorplan-fault early-global
+
+# --------------------------------------------------------------------
+# Power estimate
+# --------------------------------------------------------------------
+
+POWER_THREADS ?= 4
+
+.PHONY: power-estimate
+
+power-estimate: synth
+	POWER_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v POWER_WORK=build/power POWER_THREADS=$(POWER_THREADS) \
+	  scripts/power_estimate.sh
