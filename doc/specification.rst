@@ -477,3 +477,75 @@ Clock gating has two levels. Unit gates stop the equalizer lanes, the
 estimator, the rotator and demapper lanes and the packer when burst control
 sees no work for them. Register gates, inferred from pipeline enables, cover
 the rest. At least 90% of the flip-flops are behind a gate.
+
+7. Floorplan
+============
+
+The outline is a rectangle 1.25 times as wide as it is tall. The core is
+sized from the synthesized scan netlist so that standard cells and macros
+fill 52% of it, and the die adds a margin of 2.16 um on each side. The flow
+computes the size at each run (``flow/floorplan.tcl``). For the trial
+netlist (71,206 standard cells, 9,195 um2, and 5,618 um2 of macros) this gave
+a core of 192.4 x 153.9 um, against the first estimate of 166 x 133 um for
+50,000 cells. The outline is fixed at RTL freeze.
+
+Data flows from west to east, and the floorplan follows it.
+
+.. table:: Regions
+
+   ===========================  ================================================================
+   Region                       Contents
+   ===========================  ================================================================
+   North edge, west             Table macros flush with the core edge: T0, a 17 um channel, T2
+                                and T1 back to back, a 17 um channel, T3 (100.9 um in all).
+                                T0 and T1 are mirrored (MY), so every pin edge faces a channel,
+                                and each channel holds the read multiplexer of one half of both
+                                banks
+   West                         FFT input registers, then both equalizer lanes under the table row
+   Centre                       Pilot estimator and burst control
+   South edge, centre and east  Symbol buffer pairs S0 S1 and S2 S3, back to back (S1 and S3
+                                mirrored), 17 um apart, with a column of 15% of the core width
+                                east of them
+   East                         Rotator and demapper lanes, packer and output queue, LLR
+                                output registers along the east edge
+   South-west                   APB slave, registers and crossings
+   North-east corner            18 x 18 um keep-out of the die corner: no cells, no M1 to M4
+                                shapes of any net (hard placement blockage, M1 to M4
+                                obstructions, rows cut back to its edge)
+   ===========================  ================================================================
+
+Soft placement blockages keep unrelated logic out of each channel, leaving
+5 um strips along the pin edges for the read multiplexers, write registers
+and the hold buffers of the SRAM inputs. Macros are placed on the site grid
+in x and on the M4 track grid in y.
+
+Pins are placed by interface: ``fft_*`` on the west edge below the table row,
+``tbl_*`` on the north edge above the two table channels, ``llr_*`` on the
+east edge below the keep-out, the APB ports on the south edge west of the
+symbol buffer, and clocks, resets and test ports on the south edge between
+the symbol buffer pairs.
+
+8. Power grid and routing
+=========================
+
+Signal and clock routing use M2 to M7. M8 and M9 carry power only, and the
+block's supply pins are on M9.
+
+.. table:: Power grid
+
+   =====  ==========  ==========  ==========  ======================================================
+   Layer  Width (um)  Pitch (um)  Direction   Use
+   =====  ==========  ==========  ==========  ======================================================
+   M1     0.018       0.54        rails       Cell rails, following the rows
+   M2     0.018       0.54        rails       Cell rails, following the rows
+   M5     0.120       5.4         vertical    Straps over cells and macros, taking the SRAM M4 rails
+   M6     0.288       5.4         horizontal  Straps
+   M7     0.544       10.8        vertical    Mesh
+   M8     1.600       21.6        horizontal  Mesh
+   M9     1.600       21.6        vertical    Mesh and supply pins
+   =====  ==========  ==========  ==========  ======================================================
+
+The rails stop at the keep-out because its rows are cut. Vias from M6 to M7
+use a cut pitch of 0.078 um and from M8 to M9 of 0.114 um, because the
+default via arrays break the kit's via spacing rules. Static IR drop must
+stay within 3% per rail, with 3 mW taken for each SRAM.
