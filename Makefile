@@ -95,3 +95,86 @@ POWER_THREADS ?= 4
 power-estimate: synth
 	POWER_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v POWER_WORK=build/power POWER_THREADS=$(POWER_THREADS) \
 	  scripts/power_estimate.sh
+
+# --------------------------------------------------------------------
+# Own checks
+# --------------------------------------------------------------------
+
+OWN_WORK    := $(CURDIR)/build/own
+OWN_ODB     ?= $(FLOW_RESULTS)/6_final.odb
+OWN_CHAINS  ?= $(FLOW_WORK)/reports/asap7/feq/base/scan_chains.txt
+OWN_SPEF    ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.spef),$(FLOW_RESULTS)/6_final.spef,extract)
+OWN_THREADS ?= 3
+OWN_CORNERS := slow typical fast
+OWN_POWER   := $(shell grep -qs '^power-estimate:' $(firstword $(MAKEFILE_LIST)) && echo power-estimate)
+
+CLOCK_REPORT = FEQ_ODB=$(1) FEQ_PARASITICS=$(2) FEQ_WORK=$(3) FEQ_SDC=constraints/feq_func.sdc \
+  openroad -no_init -exit scripts/clock_report.tcl
+
+.PHONY: check-scan check-xprop check-cells check-clocks own-checks
+.PHONY: check-scan-fault check-xprop-fault check-cells-fault check-clocks-fault
+
+check-scan:
+	$(PYTHON_EXE) scripts/scan_shift.py --odb $(OWN_ODB) --chains $(OWN_CHAINS) \
+	  --work $(OWN_WORK)/scan --threads $(OWN_THREADS)
+
+check-xprop:
+	$(PYTHON_EXE) scripts/xprop_sim.py --odb $(OWN_ODB) --work $(OWN_WORK)/xprop
+
+check-cells:
+	FEQ_ODB=$(OWN_ODB) openroad -no_init -exit scripts/check_cells.tcl
+
+check-clocks:
+	mkdir -p $(OWN_WORK)
+	rm -f $(OWN_WORK)/clocks.txt $(OWN_WORK)/clocks_*.txt
+	status=0; \
+	for corner in $(OWN_CORNERS); do \
+	  FEQ_CORNER=$$corner $(call CLOCK_REPORT,$(OWN_ODB),$(OWN_SPEF),$(OWN_WORK)) || status=1; \
+	  cat $(OWN_WORK)/clocks_$$corner.txt >> $(OWN_WORK)/clocks.txt || status=1; \
+	done; \
+	exit $$status
+
+own-checks: check-cells check-clocks check-scan check-xprop $(OWN_POWER)
+	FEQ_STAGE=placed FEQ_ODB=$(OWN_ODB) $(FLOORPLAN_CHECK)
+
+# Each check must fail on a deliberately damaged copy of its database.
+check-scan-fault:
+	mkdir -p $(OWN_WORK)/fault
+	FEQ_ODB=$(OWN_ODB) FEQ_SCAN_CHAINS=$(OWN_CHAINS) FEQ_DAMAGED_ODB=$(OWN_WORK)/fault/scan.odb \
+	  openroad -no_init -exit tests/faults/damage_scan.tcl
+	$(PYTHON_EXE) scripts/scan_shift.py --odb $(OWN_WORK)/fault/scan.odb --chains $(OWN_CHAINS) \
+	  --work $(OWN_WORK)/fault/scan --threads $(OWN_THREADS) > $(OWN_WORK)/fault/scan.txt; \
+	  status=$$?; cat $(OWN_WORK)/fault/scan.txt; \
+	  test $$status -ne 0 && grep -q "SCAN SHIFT FAIL: chains \[0, 1, 3\] do not shift" $(OWN_WORK)/fault/scan.txt
+
+check-xprop-fault:
+	mkdir -p $(OWN_WORK)/fault
+	FEQ_ODB=$(OWN_ODB) FEQ_DAMAGED_ODB=$(OWN_WORK)/fault/xprop.odb \
+	  openroad -no_init -exit tests/faults/damage_xprop.tcl
+	$(PYTHON_EXE) scripts/xprop_sim.py --odb $(OWN_WORK)/fault/xprop.odb \
+	  --work $(OWN_WORK)/fault/xprop > $(OWN_WORK)/fault/xprop.txt; \
+	  status=$$?; cat $(OWN_WORK)/fault/xprop.txt; \
+	  test $$status -ne 0 && grep -q "pready is x" $(OWN_WORK)/fault/xprop.txt && \
+	  grep -q "XPROP FAIL" $(OWN_WORK)/fault/xprop.txt
+
+check-cells-fault:
+	mkdir -p $(OWN_WORK)/fault
+	FEQ_ODB=$(OWN_ODB) FEQ_DAMAGED_ODB=$(OWN_WORK)/fault/cells.odb \
+	  openroad -no_init -exit tests/faults/damage_cells.tcl
+	FEQ_ODB=$(OWN_WORK)/fault/cells.odb openroad -no_init -exit scripts/check_cells.tcl \
+	  > $(OWN_WORK)/fault/cells.txt; \
+	  status=$$?; cat $(OWN_WORK)/fault/cells.txt; \
+	  test $$status -ne 0 && grep -q "SLVT share .* is over 35%" $(OWN_WORK)/fault/cells.txt && \
+	  grep -q "of flops are behind clock gates, under 90%" $(OWN_WORK)/fault/cells.txt && \
+	  grep -q "lies in the keep-out" $(OWN_WORK)/fault/cells.txt && \
+	  grep -q "damage_wire has a M3 wire shape in the keep-out" $(OWN_WORK)/fault/cells.txt && \
+	  grep -q "M2 fill shape lies in the keep-out" $(OWN_WORK)/fault/cells.txt
+
+check-clocks-fault:
+	mkdir -p $(OWN_WORK)/fault
+	FEQ_ODB=$(OWN_ODB) FEQ_DAMAGED_ODB=$(OWN_WORK)/fault/clocks.odb \
+	  openroad -no_init -exit tests/faults/damage_clocks.tcl
+	FEQ_CORNER=typical $(call CLOCK_REPORT,$(OWN_WORK)/fault/clocks.odb,$(OWN_SPEF),$(OWN_WORK)/fault) \
+	  > $(OWN_WORK)/fault/clocks.txt; \
+	  status=$$?; cat $(OWN_WORK)/fault/clocks.txt; \
+	  test $$status -ne 0 && grep -q "is reached by 0 clocks" $(OWN_WORK)/fault/clocks.txt

@@ -1,0 +1,249 @@
+# ====================================================================
+# clock_report.tcl   Clock insertion delay and skew at one corner
+# ====================================================================
+
+# FEQ_ODB names the routed database and FEQ_CORNER the corner (slow,
+# typical or fast). FEQ_PARASITICS is a SPEF file, "extract" to extract
+# one into FEQ_WORK, or "placement" for an estimate on a placed database.
+
+set faults {}
+proc fault {text} {
+  global faults
+  lappend faults $text
+}
+
+proc finish {} {
+  global faults corner
+  if {[llength $faults] > 0} {
+    puts "CLOCK REPORT FAIL ($corner)"
+    foreach text $faults {
+      puts "  $text"
+    }
+    exit 1
+  }
+  puts "CLOCK REPORT PASS ($corner)"
+  exit 0
+}
+
+set corner [expr {[info exists ::env(FEQ_CORNER)] ? $::env(FEQ_CORNER) : ""}]
+foreach name {FEQ_ODB FEQ_CORNER FEQ_PARASITICS FEQ_WORK FEQ_SDC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fault "$name is not set"
+  }
+}
+if {[llength $faults] == 0 && ![file exists $::env(FEQ_ODB)]} {
+  fault "no database at $::env(FEQ_ODB)"
+}
+if {[llength $faults] == 0 && $::env(FEQ_PARASITICS) ni {extract placement} &&
+    ![file exists $::env(FEQ_PARASITICS)]} {
+  fault "no SPEF at $::env(FEQ_PARASITICS)"
+}
+if {[llength $faults] > 0} {
+  finish
+}
+
+# --------------------------------------------------------------------
+# Libraries of the corner
+# --------------------------------------------------------------------
+
+set platform /opt/orfs/flow/platforms/asap7
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+}
+set process [dict get {slow SS typical TT fast FF} $corner]
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+  foreach {group release} {AO 211120 OA 211120 INVBUF 220122 SIMPLE 211120 SEQ 220123} {
+    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib*]
+    if {[llength $found] != 1} {
+      fault "found [llength $found] $group $vt $process libraries, not 1"
+    }
+    lappend libraries {*}$found
+  }
+}
+lappend libraries $platform/lib/NLDM/fakeram_256x64.lib
+if {[llength $faults] > 0} {
+  finish
+}
+foreach library $libraries {
+  read_liberty $library
+}
+
+read_db $::env(FEQ_ODB)
+source $platform/setRC.tcl
+
+# --------------------------------------------------------------------
+# Constraints and parasitics
+# --------------------------------------------------------------------
+
+# The SDC places its port delays against the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(FEQ_SDC)
+set_propagated_clock [all_clocks]
+
+switch -- $::env(FEQ_PARASITICS) {
+  placement {
+    estimate_parasitics -placement
+    puts "parasitics       estimated from placement"
+  }
+  extract {
+    set spef $::env(FEQ_WORK)/feq_$corner.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    puts "parasitics       extracted to $spef"
+  }
+  default {
+    read_spef $::env(FEQ_PARASITICS)
+    puts "parasitics       $::env(FEQ_PARASITICS)"
+  }
+}
+
+# --------------------------------------------------------------------
+# Register clock pins
+# --------------------------------------------------------------------
+
+# The arrival of a pin is the midpoint of its early and late rise, so it
+# carries no OCV derate.
+set arrivals [dict create]
+set slews [dict create]
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    fault "$name is reached by [llength $clocks] clocks"
+    continue
+  }
+  set clock [get_name [lindex $clocks 0]]
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] ||
+      abs($late) > 1e9} {
+    fault "$name has no clock arrival"
+    continue
+  }
+  dict set arrivals $clock $name [expr {($early + $late) / 2.0}]
+  dict set slews $clock $name [get_property $pin slew_max]
+}
+
+foreach clock {clk pclk} {
+  if {![dict exists $arrivals $clock]} {
+    fault "clock $clock reaches no register"
+  }
+}
+if {[llength $faults] > 0} {
+  finish
+}
+
+# --------------------------------------------------------------------
+# Port registers
+# --------------------------------------------------------------------
+
+# Registers are found by walking the netlist from each port through
+# combinational cells. Clock ports and the two mode inputs held by case
+# analysis are left out.
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc port_registers {net direction} {
+  set found {}
+  set visited [dict create]
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set later {}
+    foreach net $nets {
+      if {[dict exists $visited [$net getName]]} {
+        continue
+      }
+      dict set visited [$net getName] 1
+      foreach term [$net getITerms] {
+        if {$direction eq "in" ? ![$term isInputSignal] : ![$term isOutputSignal]} {
+          continue
+        }
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+          lappend found [plain [$inst getName]]
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend later [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $later
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set port_pins [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {clk pclk scan_en test_mode} || [$bterm getNet] eq "NULL" ||
+      [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+  foreach inst [port_registers [$bterm getNet] $direction] {
+    foreach clock [dict keys $arrivals] {
+      foreach pin {CLK clk} {
+        if {[dict exists $arrivals $clock $inst/$pin]} {
+          dict set port_pins $clock $inst/$pin 1
+        }
+      }
+    }
+  }
+}
+
+# --------------------------------------------------------------------
+# Figures
+# --------------------------------------------------------------------
+
+proc spread {values} {
+  set low  [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [list [llength $values] $low $mean $high [expr {$high - $low}] \
+    [expr {max($high - $mean, $mean - $low)}]]
+}
+
+set limit ""
+set sdc_text [read [open $::env(FEQ_SDC)]]
+if {[regexp {set_max_transition\s+(\S+)\s+-clock_path} $sdc_text -> limit]} {
+  puts "clock-path slew limit $limit ps"
+}
+
+set lines {}
+lappend lines [format "%-8s %-5s %-10s %6s %9s %9s %9s %9s %12s %9s" \
+  corner clock set pins min_ps mean_ps max_ps skew_ps from_mean_ps slew_ps]
+foreach clock [lsort [dict keys $arrivals]] {
+  set all [dict get $arrivals $clock]
+  set slew_values [dict values [dict get $slews $clock]]
+  set worst_slew [tcl::mathfunc::max {*}$slew_values]
+  lassign [spread [dict values $all]] count low mean high skew around
+  lappend lines [format "%-8s %-5s %-10s %6d %9.1f %9.1f %9.1f %9.1f %12.1f %9.1f" \
+    $corner $clock registers $count $low $mean $high $skew $around $worst_slew]
+  if {[dict exists $port_pins $clock]} {
+    set values [lmap name [dict keys [dict get $port_pins $clock]] {dict get $all $name}]
+    set port_slews [lmap name [dict keys [dict get $port_pins $clock]] {dict get $slews $clock $name}]
+    lassign [spread $values] count low port_mean high skew around
+    lappend lines [format "%-8s %-5s %-10s %6d %9.1f %9.1f %9.1f %9.1f %12.1f %9.1f" \
+      $corner $clock port_regs $count $low $port_mean $high $skew \
+      [expr {max($high - $mean, $mean - $low)}] [tcl::mathfunc::max {*}$port_slews]]
+  } else {
+    fault "clock $clock has no port registers"
+  }
+  if {$limit ne "" && $worst_slew > $limit} {
+    fault [format "clock %s pin slew %.1f ps is over the SDC limit of %s ps" $clock $worst_slew $limit]
+  }
+}
+set report [open $::env(FEQ_WORK)/clocks_$corner.txt w]
+puts $report [join $lines "\n"]
+close $report
+puts [join $lines "\n"]
+
+finish

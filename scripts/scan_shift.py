@@ -1,0 +1,310 @@
+#!/usr/bin/env python3
+# ====================================================================
+# scan_shift.py   Scan shift simulation of the final netlist
+# ====================================================================
+
+import argparse
+import gzip
+import os
+import random
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+PLATFORM = FLOW_HOME / "platforms" / "asap7"
+LIBERTY = PLATFORM / "lib" / "NLDM"
+MACRO_MODEL = PLATFORM / "verilog" / "fakeram_256x64.v"
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+
+
+class Failure(Exception):
+    pass
+
+
+# --------------------------------------------------------------------
+# Liberty reading
+# --------------------------------------------------------------------
+
+def open_text(path):
+    if path.suffix == ".gz":
+        return gzip.open(path, "rt")
+    return open(path)
+
+
+def liberty_cells(path, wanted):
+    cells = {}
+    cell = None
+    group = None
+    depth = 0
+    for line in open_text(path):
+        text = line.strip()
+        if depth == 1:
+            match = re.match(r"cell\s*\(\s*\"?(\w+)\"?\s*\)", text)
+            if match and match.group(1) in wanted:
+                cell = {"name": match.group(1), "pins": {}, "state": None, "gate": None}
+                cells[cell["name"]] = cell
+            elif match:
+                cell = None
+        elif depth == 2 and cell is not None:
+            match = re.match(r"(pin|ff|latch)\s*\(\s*\"?([\w, ]+?)\"?\s*\)", text)
+            if match:
+                kind, names = match.groups()
+                if kind == "pin":
+                    group = {"direction": None, "function": None}
+                    cell["pins"][names] = group
+                else:
+                    group = {"kind": kind, "vars": [name.strip() for name in names.split(",")]}
+                    cell["state"] = group
+            else:
+                group = None
+                match = re.match(r"clock_gating_integrated_cell\s*:\s*\"?(\w+)\"?", text)
+                if match:
+                    cell["gate"] = {"style": match.group(1)}
+        elif depth == 3 and cell is not None and group is not None:
+            match = re.match(r"(\w+)\s*:\s*\"?([^\";]*)\"?\s*;", text)
+            if match:
+                key, value = match.groups()
+                if key in {"direction", "function", "state_function", "clocked_on", "next_state",
+                           "enable", "data_in", "clear", "preset"}:
+                    group[key] = value.strip()
+                if key in {"clock_gate_clock_pin", "clock_gate_enable_pin", "clock_gate_test_pin"} \
+                        and value.strip() == "true":
+                    cell["gate"][key] = current_pin(cell, group)
+        depth += line.count("{") - line.count("}")
+    return cells
+
+
+def current_pin(cell, group):
+    for name, pin in cell["pins"].items():
+        if pin is group:
+            return name
+    raise Failure(f"clock gate attribute outside a pin in {cell['name']}")
+
+
+# --------------------------------------------------------------------
+# Model writing
+# --------------------------------------------------------------------
+
+def expression(text, cell):
+    result = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    if not re.fullmatch(r"[\w\s~&|^()]+", result) or re.search(r"\w\s+\w", result):
+        raise Failure(f"cannot read function '{text}' of {cell}")
+    return result
+
+
+def cell_model(cell):
+    name = cell["name"]
+    pins = cell["pins"]
+    inputs = [pin for pin, data in pins.items() if data["direction"] == "input"]
+    outputs = [pin for pin, data in pins.items() if data["direction"] == "output"]
+    if not outputs:
+        raise Failure(f"{name} has no output pin in Liberty")
+    ports = ", ".join([f"input wire {pin}" for pin in inputs] + [f"output wire {pin}" for pin in outputs])
+    lines = [f"module {name} ({ports});"]
+
+    state = cell["state"]
+    gate = cell["gate"]
+    if gate is not None:
+        if gate["style"] != "latch_posedge_precontrol":
+            raise Failure(f"{name} is a {gate['style']} clock gate")
+        clock = gate["clock_gate_clock_pin"]
+        enable = gate["clock_gate_enable_pin"]
+        test = gate["clock_gate_test_pin"]
+        lines.append("  reg IQ;")
+        lines.append(f"  always @({clock} or {enable} or {test})")
+        lines.append(f"    if (!{clock}) IQ = {enable} | {test};")
+    elif state is not None:
+        if "clear" in state or "preset" in state:
+            raise Failure(f"{name} has an asynchronous clear or preset")
+        first, second = state["vars"]
+        lines.append(f"  reg {first};")
+        lines.append(f"  wire {second} = ~{first};")
+        if state["kind"] == "ff":
+            clock = state["clocked_on"]
+            edge = "negedge" if clock.startswith("!") else "posedge"
+            lines.append(f"  always @({edge} {clock.lstrip('!')})")
+            lines.append(f"    {first} <= {expression(state['next_state'], name)};")
+        else:
+            enable = expression(state["enable"], name)
+            data = expression(state["data_in"], name)
+            signals = sorted(set(re.findall(r"\w+", enable + " " + data)))
+            lines.append(f"  always @({' or '.join(signals)})")
+            lines.append(f"    if ({enable}) {first} = {data};")
+
+    for pin in outputs:
+        function = pins[pin].get("state_function") or pins[pin]["function"]
+        if function is None:
+            raise Failure(f"{name} pin {pin} has no function")
+        lines.append(f"  assign {pin} = {expression(function, name)};")
+    lines.append("endmodule")
+    return "\n".join(lines)
+
+
+def netlist_masters(netlist):
+    masters = {}
+    pattern = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\((.*)")
+    for line in open(netlist):
+        match = pattern.match(line)
+        if match:
+            master, rest = match.groups()
+            empty = rest.strip().startswith(")")
+            masters[master] = masters.get(master, True) and empty
+    return masters
+
+
+def write_models(netlist, path):
+    masters = netlist_masters(netlist)
+    by_flavour = {}
+    for master in masters:
+        flavour = master.rsplit("_", 1)[1]
+        if flavour not in FLAVOURS:
+            raise Failure(f"cell {master} is of no known flavour")
+        by_flavour.setdefault(flavour, set()).add(master)
+
+    found = {}
+    for flavour, names in by_flavour.items():
+        for library in sorted(LIBERTY.glob(f"asap7sc7p5t_*_{FLAVOURS[flavour]}_TT_nldm_*.lib*")):
+            found.update(liberty_cells(library, names - set(found)))
+
+    # Tap and end cells have no Liberty view and no pins.
+    models = []
+    for master in sorted(masters):
+        if master in found:
+            models.append(cell_model(found[master]))
+        elif masters[master]:
+            models.append(f"module {master} ();\nendmodule")
+        else:
+            raise Failure(f"cell {master} is in no Liberty file")
+    with open(path, "w") as handle:
+        handle.write("`timescale 1ns/1ps\n/* verilator lint_off LATCH */\n")
+        handle.write("/* verilator lint_off COMBDLY */\n/* verilator lint_off MULTIDRIVEN */\n\n")
+        handle.write("\n\n".join(models) + "\n")
+    return len(models)
+
+
+def write_macro_model(path):
+    # Icarus cannot read the edge path in the SRAM model's specify block,
+    # and no simulation here uses its timing, so the block is dropped.
+    text = MACRO_MODEL.read_text()
+    text, count = re.subn(r"\n\s*specify\b.*?\bendspecify", "\n", text, flags=re.S)
+    if count != 1:
+        raise Failure(f"{MACRO_MODEL} has {count} specify blocks, not 1")
+    path.write_text(text)
+
+
+def write_netlist(odb, netlist, work):
+    script = work / "write_netlist.tcl"
+    script.write_text(f"read_db {odb}\nwrite_verilog {netlist}\n")
+    subprocess.run(["openroad", "-no_init", "-exit", str(script)], check=True,
+                   stdout=subprocess.DEVNULL)
+    if not netlist.is_file():
+        raise Failure(f"openroad wrote no netlist from {odb}")
+
+
+# --------------------------------------------------------------------
+# Chains from the flow report
+# --------------------------------------------------------------------
+
+def read_chains(report):
+    chains = {}
+    pattern = re.compile(r"chain (\d+)\s+clock (\w+)\s+flops\s+(\d+)\s+inverting (yes|no)\s+first \S+\s+last \S+$")
+    for number, line in enumerate(open(report), 1):
+        if line.startswith("  "):
+            continue
+        match = pattern.match(line.rstrip())
+        if not match:
+            raise Failure(f"{report}:{number}: cannot read '{line.rstrip()}'")
+        chain, clock, length, inverting = match.groups()
+        chains[int(chain)] = (clock, int(length), inverting == "yes")
+    if sorted(chains) != list(range(9)):
+        raise Failure(f"{report} lists chains {sorted(chains)}, not 0 to 8")
+    for chain, (clock, length, inverting) in chains.items():
+        if inverting != bool(length % 2):
+            raise Failure(f"chain {chain} has {length} flops but inverting {inverting}")
+    return chains
+
+
+# --------------------------------------------------------------------
+# Simulation
+# --------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb")
+    parser.add_argument("--netlist")
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    for name in ["results.txt", "scan_shift_tb"]:
+        (work / name).unlink(missing_ok=True)
+
+    try:
+        if args.netlist:
+            netlist = Path(args.netlist).resolve()
+        elif args.odb:
+            netlist = work / "feq.v"
+            netlist.unlink(missing_ok=True)
+            write_netlist(Path(args.odb).resolve(), netlist, work)
+        else:
+            raise Failure("give --odb or --netlist")
+        for path in [netlist, Path(args.chains), MACRO_MODEL]:
+            if not path.is_file():
+                raise Failure(f"{path} is missing")
+
+        chains = read_chains(args.chains)
+        count = write_models(netlist, work / "cells.v")
+        write_macro_model(work / "fakeram_256x64.v")
+        print(f"{count} cell models from Liberty")
+
+        # Pattern long enough that a chain one flop shorter cannot match
+        # by chance.
+        pattern_length = 256
+        cycles = max(length for _, length, _ in chains.values()) + pattern_length + 8
+        generator = random.Random(args.seed)
+        with open(work / "chains.svh", "w") as handle:
+            lengths = ", ".join(str(chains[chain][1]) for chain in range(9))
+            inverting = ", ".join(str(int(chains[chain][2])) for chain in range(9))
+            handle.write(f"localparam int CYCLES = {cycles};\n")
+            handle.write(f"localparam int PATTERN = {pattern_length};\n")
+            handle.write(f"localparam int LENGTH [9] = '{{{lengths}}};\n")
+            handle.write(f"localparam bit INVERTING [9] = '{{{inverting}}};\n")
+            handle.write(f"localparam int unsigned SEED = {generator.getrandbits(31) | 1};\n")
+
+        script = Path(__file__).resolve().parent
+        command = ["verilator", "--binary", "--timing", "-O1", "-j", str(args.threads),
+                   "--build-jobs", str(args.threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-SPECIFYIGN", "+incdir+" + str(work),
+                   "--top-module", "scan_shift_tb", "-Mdir", str(work / "obj"), "-o", str(work / "scan_shift_tb"),
+                   str(work / "fakeram_256x64.v"), str(work / "cells.v"), str(netlist),
+                   str(script / "scan_shift.sv")]
+        with open(work / "verilator.log", "w") as log:
+            if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+                raise Failure(f"Verilator failed, see {work / 'verilator.log'}")
+
+        with open(work / "results.txt", "w") as log:
+            run = subprocess.run([str(work / "scan_shift_tb")], stdout=log, stderr=subprocess.STDOUT, cwd=work)
+        results = (work / "results.txt").read_text()
+        print(results, end="")
+        passed = set()
+        for line in results.splitlines():
+            match = re.match(r"chain (\d+) +length +(\d+) +(\w+)", line)
+            if match and match.group(3) == "pass":
+                passed.add(int(match.group(1)))
+        missed = sorted(set(range(9)) - passed)
+        if run.returncode != 0 or missed or "scan shift done" not in results:
+            raise Failure(f"chains {missed} do not shift" if missed else "simulation ended early")
+    except Failure as failure:
+        print(f"SCAN SHIFT FAIL: {failure}")
+        sys.exit(1)
+    print("SCAN SHIFT PASS: 9 chains shift with their lengths and inversion")
+
+
+if __name__ == "__main__":
+    main()
