@@ -4,6 +4,7 @@
 
 FLOW_HOME  ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
+PYTHON     ?= python3
 NUM_CORES  ?= 8
 
 # --------------------------------------------------------------------
@@ -53,10 +54,10 @@ CI_CHECKS      := lock,design,bench,mutants
 .PHONY: model vectors signoff-function global-place check-floorplan check-floorplan-fault early-global ci
 
 model:
-	$(PYTHON_EXE) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py
 
 vectors:
-	$(PYTHON_EXE) model/gen_vectors.py
+	$(PYTHON) model/gen_vectors.py
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(NUM_CORES) --out build/signoff/function
