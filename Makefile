@@ -5,7 +5,8 @@
 FLOW_HOME  ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 PYTHON     ?= python3
-NUM_CORES  ?= 8
+# Other jobs share the machine, so the flow never takes more than 8 threads.
+NUM_CORES  := 8
 
 # --------------------------------------------------------------------
 # Physical flow
@@ -24,7 +25,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place early picture
+.PHONY: synth floorplan place cts route final early picture picture-final
 
 synth:
 	$(ORFS) synth
@@ -35,6 +36,31 @@ floorplan:
 place:
 	$(ORFS) place
 
+cts:
+	$(ORFS) SKIP_REPORT_METRICS=1 cts
+
+route:
+	$(ORFS) SKIP_REPORT_METRICS=1 route
+
+final:
+	$(ORFS) SKIP_REPORT_METRICS=1 finish
+
+# Restart from a stage whose scripts or settings changed. The databases of
+# the stages before it are kept, and synthesis is never rerun.
+.PHONY: redo-cts redo-route redo-final
+
+redo-cts:
+	$(ORFS) SKIP_REPORT_METRICS=1 do-cts
+	$(MAKE) redo-route
+
+redo-route:
+	$(ORFS) SKIP_REPORT_METRICS=1 do-route
+	$(MAKE) redo-final
+
+redo-final:
+	$(ORFS) SKIP_REPORT_METRICS=1 do-finish
+	$(ORFS) gds
+
 early: place
 	@test -f signoff/feq.toml || { echo "early: signoff/feq.toml is missing"; exit 1; }
 	signoff run signoff/feq.toml --early $(FLOW_RESULTS)/3_place.odb
@@ -43,6 +69,11 @@ picture: place
 	PICTURE_DB=$(FLOW_RESULTS)/3_place.odb PICTURE_BOXES=$(FLOW_WORK)/3_place.boxes \
 	  openroad -no_init -exit flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(FLOW_WORK)/3_place.boxes build/feq_place.png
+
+picture-final:
+	PICTURE_DB=$(FLOW_RESULTS)/6_final.odb PICTURE_BOXES=$(FLOW_WORK)/6_final.boxes \
+	  openroad -no_init -exit flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(FLOW_WORK)/6_final.boxes build/feq_final.png
 
 # --------------------------------------------------------------------
 # Model, bench and checks

@@ -75,9 +75,20 @@ export POST_DETAIL_PLACE_TCL         = $(FEQ_FLOW)/place_check.tcl
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN      = 20
 export TNS_END_PERCENT        = 100
 export SKIP_REPORT_METRICS   ?= 0
+
+# --------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------
+
+# Repair runs in the post-CTS hook, once the SDC has been read against the
+# built tree. Hold is repaired at the fast corner and setup at the slow one.
+export PRE_CTS_TCL            = $(FEQ_FLOW)/cts.tcl
+export POST_CTS_TCL           = $(FEQ_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 20
 
 # --------------------------------------------------------------------
 # Routing
@@ -85,3 +96,17 @@ export SKIP_REPORT_METRICS   ?= 0
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FEQ_FLOW)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FEQ_FLOW)/route_check.tcl
+
+# Worst slacks at global route below which the run stops, in ps
+export FEQ_ROUTE_SETUP_LIMIT = -40
+export FEQ_ROUTE_HOLD_LIMIT  = -5
+
+# --------------------------------------------------------------------
+# Final report
+# --------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(FEQ_FLOW)/final.tcl
+export POST_FINAL_REPORT_TCL = $(FEQ_FLOW)/final_timing.tcl

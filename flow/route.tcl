@@ -1,0 +1,8 @@
+# ====================================================================
+# route.tcl   Routing layers before global route
+# ====================================================================
+
+# Signals use M2 to M7, and M8 and M9 carry only the grid. The tree is
+# kept on M4 and M5, the layers that its wires were estimated on.
+set_routing_layers -signal M2-M7
+set_routing_layers -clock M4-M5
