@@ -167,10 +167,13 @@ if {[dict size $macros] != 8} {
     if {[$inst getOrient] ne $orient} {
       fault "$name is [$inst getOrient], not $orient"
     }
-    if {$edge eq "north" && [$box yMax] != [$core yMax]} {
+    # Flush means closer than one row to the edge, since the macros sit on
+    # the M4 track grid in y.
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    if {$edge eq "north" && ([$box yMax] > [$core yMax] || [$core yMax] - [$box yMax] >= $row_height)} {
       fault "$name is not flush with the north core edge"
     }
-    if {$edge eq "south" && [$box yMin] != [$core yMin]} {
+    if {$edge eq "south" && ([$box yMin] < [$core yMin] || [$box yMin] - [$core yMin] >= $row_height)} {
       fault "$name is not flush with the south core edge"
     }
     if {$name in {T0 S0}} {
