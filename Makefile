@@ -80,7 +80,7 @@ picture-final:
 # --------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/feq.toml
-CI_CHECKS      := lock,design,bench,mutants
+CI_CHECKS      := lock,design,bench,coverage,mutants
 
 .PHONY: model vectors signoff-function global-place check-floorplan check-floorplan-fault early-global ci
 
