@@ -203,7 +203,8 @@ module feq_back #(
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic signed [11:0] rot_i;
     logic signed [11:0] rot_q;
-    logic        [3:0]  load;
+    logic        [2:0]  bits_i;
+    logic        [2:0]  bits_q;
     logic        [3:0]  scale;
     logic        [49:0] llrs;
     logic        [3:0]  count;
@@ -216,7 +217,8 @@ module feq_back #(
       .entry          (read_data[32*lane +: 32]),
       .rot_i          (rot_i),
       .rot_q          (rot_q),
-      .load           (load),
+      .bits_i         (bits_i),
+      .bits_q         (bits_q),
       .scale          (scale)
     );
 
@@ -224,7 +226,8 @@ module feq_back #(
       .clk    (demapper_clock[lane]),
       .rot_i  (rot_i),
       .rot_q  (rot_q),
-      .load   (load),
+      .bits_i (bits_i),
+      .bits_q (bits_q),
       .scale  (scale),
       .llrs   (llrs),
       .count  (count)

@@ -7,23 +7,12 @@ module feq_demap_lane (
   input  logic               clk,
   input  logic signed [11:0] rot_i,
   input  logic signed [11:0] rot_q,
-  input  logic [3:0]         load,
+  input  logic [2:0]         bits_i,
+  input  logic [2:0]         bits_q,
   input  logic [3:0]         scale,
   output logic [49:0]        llrs,
   output logic [3:0]         count
 );
-
-  // ==========================================================================
-  // Bits per axis, the odd bit on I
-  // ==========================================================================
-
-  logic       data_carrier;
-  logic [2:0] bits_i;
-  logic [2:0] bits_q;
-
-  assign data_carrier = (load != 4'd0) && (load <= 4'd10);
-  assign bits_i       = data_carrier ? 3'((load + 4'd1) >> 1) : 3'd0;
-  assign bits_q       = data_carrier ? 3'(load >> 1) : 3'd0;
 
   // ==========================================================================
   // Axes

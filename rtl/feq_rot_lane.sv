@@ -13,7 +13,8 @@ module feq_rot_lane #(
   input  logic [31:0]             entry,
   output logic signed [11:0]      rot_i,
   output logic signed [11:0]      rot_q,
-  output logic [3:0]              load,
+  output logic [2:0]              bits_i,
+  output logic [2:0]              bits_q,
   output logic [3:0]              scale
 );
 
@@ -201,11 +202,19 @@ module feq_rot_lane #(
     return value[11:0];
   endfunction
 
+  // Label bits per axis, decoded here to keep the decode out of the
+  // demapper's first stage. The odd bit goes on I, and pilots and unused
+  // subcarriers get none.
+  logic sum_data;
+
+  assign sum_data = (sum_load != 4'd0) && (sum_load <= 4'd10);
+
   always_ff @(posedge clk) begin
-    rot_i <= saturate(rounded_i);
-    rot_q <= saturate(rounded_q);
-    load  <= sum_load;
-    scale <= sum_scale;
+    rot_i  <= saturate(rounded_i);
+    rot_q  <= saturate(rounded_q);
+    bits_i <= sum_data ? 3'((sum_load + 4'd1) >> 1) : 3'd0;
+    bits_q <= sum_data ? 3'(sum_load >> 1) : 3'd0;
+    scale  <= sum_scale;
   end
 
 endmodule
