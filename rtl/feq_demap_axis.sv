@@ -12,15 +12,28 @@ module feq_demap_axis (
 );
 
   // ==========================================================================
-  // Shared gain
+  // Stage tags and gain
   // ==========================================================================
 
-  logic [3:0] gain_first;
-  logic [3:0] gain_second;
+  // Label bits of the sample in each stage. The slot registers hold
+  // while their slot is inactive, so a slot's own active flag also masks
+  // its output. Each slot keeps its own copy of the gain, because a
+  // shared gain would keep the idle slots' multipliers switching.
+  logic [2:0] bits_stage [4];
 
   always_ff @(posedge clk) begin
-    gain_first  <= scale;
-    gain_second <= gain_first;
+    bits_stage[0] <= bits;
+    for (int s = 1; s < 4; s++) begin
+      bits_stage[s] <= bits_stage[s-1];
+    end
+  end
+
+  logic [3:0] gain_first;
+
+  always_ff @(posedge clk) begin
+    if (bits != 3'd0) begin
+      gain_first <= scale;
+    end
   end
 
   // Distance beyond the outer level, shared by the slots
@@ -75,7 +88,7 @@ module feq_demap_axis (
 
     // Bits of z below the label bit, then aligned by the low label bits
     assign low_part = 12'(offset << (k + 1));
-    assign low_bits = bits - 3'd1 - 3'(k);
+    assign low_bits = active ? bits - 3'd1 - 3'(k) : 3'd0;
     assign aligned  = {4'b0000, low_part} << low_bits;
     assign low_mask = 4'((5'd1 << low_bits) - 5'd1);
 
@@ -88,7 +101,18 @@ module feq_demap_axis (
     assign clip_shift     = {bits, 1'b1} - 4'(k);
     assign spread         = {8'd0, slot_overshoot} << clip_shift;
 
-    // First stage, isolated for inactive slots
+    // Slot activity in each stage
+    logic active_first;
+    logic active_second;
+    logic active_third;
+    logic active_output;
+
+    assign active_first  = (bits_stage[0] > 3'(k));
+    assign active_second = (bits_stage[1] > 3'(k));
+    assign active_third  = (bits_stage[2] > 3'(k));
+    assign active_output = (bits_stage[3] > 3'(k));
+
+    // First stage
     logic [15:0] weight;
     logic [1:0]  distance;
     logic        clipped;
@@ -96,28 +120,27 @@ module feq_demap_axis (
     logic        negative;
 
     always_ff @(posedge clk) begin
-      weight   <= '0;
-      distance <= '0;
-      clipped  <= 1'b0;
-      far      <= 1'b0;
-      negative <= 1'b0;
-      if (active && (above || below)) begin
-        weight   <= spread[15:0];
-        distance <= {1'b0, low_bits[0]};
-        clipped  <= 1'b1;
-        far      <= (low_bits > 3'd1) || (spread[17:16] != 2'd0);
-        negative <= above && (k == 0);
-      end else if (active) begin
-        weight   <= {2'b00, level[1:0], 12'd0} + {2'b00, fraction, 1'b0};
-        distance <= level[1:0];
-        far      <= (level[3:2] != 2'd0);
-        negative <= side ^ upper;
+      if (active) begin
+        if (above || below) begin
+          weight   <= spread[15:0];
+          distance <= {1'b0, low_bits[0]};
+          clipped  <= 1'b1;
+          far      <= (low_bits > 3'd1) || (spread[17:16] != 2'd0);
+          negative <= above && (k == 0);
+        end else begin
+          weight   <= {2'b00, level[1:0], 12'd0} + {2'b00, fraction, 1'b0};
+          distance <= level[1:0];
+          clipped  <= 1'b0;
+          far      <= (level[3:2] != 2'd0);
+          negative <= side ^ upper;
+        end
       end
     end
 
     // Weight times the level distance, or the outer level offset
     logic [16:0] multiple;
     logic [15:0] product_input;
+    logic [3:0]  product_gain;
     logic        product_far;
     logic        product_negative;
 
@@ -135,9 +158,12 @@ module feq_demap_axis (
     end
 
     always_ff @(posedge clk) begin
-      product_input    <= multiple[15:0];
-      product_far      <= far || multiple[16];
-      product_negative <= negative;
+      if (active_first) begin
+        product_input    <= multiple[15:0];
+        product_gain     <= gain_first;
+        product_far      <= far || multiple[16];
+        product_negative <= negative;
+      end
     end
 
     // Gain of scale + 1 and rounding at bit 12
@@ -146,22 +172,30 @@ module feq_demap_axis (
     logic        result_far;
     logic        result_negative;
 
-    assign product_top = 9'((product_input * gain_second + 21'(product_input) + 21'd2048) >> 12);
+    assign product_top = 9'((product_input * product_gain + 21'(product_input) + 21'd2048) >> 12);
 
     always_ff @(posedge clk) begin
-      product_high    <= product_top;
-      result_far      <= product_far;
-      result_negative <= product_negative;
+      if (active_second) begin
+        product_high    <= product_top;
+        result_far      <= product_far;
+        result_negative <= product_negative;
+      end
     end
 
     // Saturate to 15 and apply the label sign
     logic [4:0] magnitude;
+    logic [4:0] slot_llr;
 
     assign magnitude = (result_far || (product_high[8:4] != 5'd0)) ? 5'd15 : {1'b0, product_high[3:0]};
 
     always_ff @(posedge clk) begin
-      llrs[5*k +: 5] <= result_negative ? -magnitude : magnitude;
+      if (active_third) begin
+        slot_llr <= result_negative ? -magnitude : magnitude;
+      end
     end
+
+    // Lanes and packer merge with OR, so an inactive slot gives zero
+    assign llrs[5*k +: 5] = active_output ? slot_llr : 5'd0;
 
   end
 
