@@ -2,9 +2,9 @@
 .. power_estimate.rst   Power by unit on the synthesized netlist
 .. ====================================================================
 
-======================================
+========================================
 Power by unit on the synthesized netlist
-======================================
+========================================
 
 ``make power-estimate`` simulates the synthesized hierarchical netlist with
 the testbench runs ``workload`` (full load), ``partial`` and ``idle``, dumps
@@ -23,19 +23,19 @@ rotator (3b53317).
 
 .. table:: Before and after, mW
 
-   =====================  ===========  ===========  ===========  ===========
-   Unit                   Full before  Full after   Part. before Part. after
-   =====================  ===========  ===========  ===========  ===========
-   Demapper lanes         5.209        6.601        3.058        2.497
-   Rotator lanes          4.191        4.275        2.580        2.663
-   Packer                 1.305        1.305        1.357        1.357
-   LLR output queue       2.078        2.078        0.715        0.714
-   Equalizer lanes        5.462        5.461        5.500        5.498
-   Rest                   2.75         2.76         2.83         2.85
-   Total                  20.993       22.481       16.044       15.578
-   Partial / full                                   76.4%        69.3%
-   Idle / full            4.2%         3.9%
-   =====================  ===========  ===========  ===========  ===========
+   ================  ===========  ==========  ==============  =============
+   Unit              Full before  Full after  Partial before  Partial after
+   ================  ===========  ==========  ==============  =============
+   Demapper lanes    5.209        6.601       3.058           2.497
+   Rotator lanes     4.191        4.275       2.580           2.663
+   Packer            1.305        1.305       1.357           1.357
+   LLR output queue  2.078        2.078       0.715           0.714
+   Equalizer lanes   5.462        5.461       5.500           5.498
+   Rest              2.75         2.76        2.83            2.85
+   Total             20.993       22.481      16.044          15.578
+   Partial / full                             76.4%           69.3%
+   Idle / full       4.2%         3.9%
+   ================  ===========  ==========  ==============  =============
 
 Partial load fell by 0.47 mW, and full load rose by 1.49 mW, which the
 estimate charges to the 44 added register gates a demapper lane, open at
