@@ -18,7 +18,9 @@ uncertainty, ideal clocks before the tree. Hold is before any hold repair.
    1     Detailed placement              9e16a3e       -52       n/a     not run      n/a       n/a    n/a        ``trial_placement.rst``
    2     Detailed placement              70f5510       -21       n/a     not run      n/a       n/a    n/a        ``trial_placement.rst``
    3     Detailed placement              f30c107       +3.75     0       -498 (TNS)   n/a       n/a    9,195 *    ``trial_placement.rst``
+   4     GDS, sign-off layout checks     0f26e18       +8.2      0       +8.4 (FF)    0         0      11,129     ``first_route.rst``
    ====  ==============================  ============  ========  ======  ===========  ========  =====  =========  ==========================
 
 \* Standard-cell area of the synthesized netlist, before scan swap, repair and
-taps.
+taps. Run 4 gives the standard-cell area of the routed layout, and its
+slacks come from ``signoff`` with extracted parasitics.
