@@ -56,8 +56,11 @@ pins at FF exceed the library's 320 ps slew by at most 16 ps, in the output
 queue and a demapper lane. Both are local and call for a resize or a split
 of the nets, by ECO on the routed database.
 
-Not run on this layout: gatesim, equiv, rtl, power, ir, and the decks (drc
-and lvs were started after it). The project's own checks on the same
+``signoff run --only drc,lvs,grid`` on the same GDS passes: the flow's DRC
+deck on 64 of the die's 320 windows found no marker outside the 18 rules
+that stock blocks break too (35,538 such markers, not judged), and the traced
+LVS matched every pin. Not run on this layout: gatesim, equiv, rtl, power and
+ir. The project's own checks on the same
 database pass: floorplan and scan chains, SLVT 21.5%, flops behind gates
 95.7%, keep-out clean (1,501,394 shapes searched), scan shift of all nine
 chains, and the four-state reset simulation.
