@@ -93,18 +93,20 @@ vectors:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(NUM_CORES) --out build/signoff/function
 
+# CI goes on to detailed placement, because globally placed cells may still
+# overlap the keep-out blockage until they are legalized.
 global-place:
-	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) $(FLOW_RESULTS)/3_place.odb
 
 FLOORPLAN_CHECK = FEQ_FLOW_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan: global-place
 	FEQ_STAGE=floorplan FEQ_ODB=$(FLOW_RESULTS)/2_floorplan.odb $(FLOORPLAN_CHECK)
-	FEQ_STAGE=placed FEQ_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOORPLAN_CHECK)
+	FEQ_STAGE=placed FEQ_ODB=$(FLOW_RESULTS)/3_place.odb $(FLOORPLAN_CHECK)
 
 # The check must fail on a deliberately damaged copy of the placed design.
 check-floorplan-fault: global-place
-	FEQ_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb FEQ_DAMAGED_ODB=$(FLOW_WORK)/damaged.odb \
+	FEQ_ODB=$(FLOW_RESULTS)/3_place.odb FEQ_DAMAGED_ODB=$(FLOW_WORK)/damaged.odb \
 	  openroad -no_init -exit tests/faults/damage_floorplan.tcl
 	FEQ_STAGE=placed FEQ_ODB=$(FLOW_WORK)/damaged.odb $(FLOORPLAN_CHECK) > $(FLOW_WORK)/damaged.txt; \
 	  status=$$?; cat $(FLOW_WORK)/damaged.txt; \
@@ -112,7 +114,7 @@ check-floorplan-fault: global-place
 	  grep -q "T0 is R0, not MY" $(FLOW_WORK)/damaged.txt
 
 early-global: global-place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
 
 ci: model signoff-function check-floorplan check-floorplan-fault early-global
 
