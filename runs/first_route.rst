@@ -59,8 +59,11 @@ of the nets, by ECO on the routed database.
 ``signoff run --only drc,lvs,grid`` on the same GDS passes: the flow's DRC
 deck on 64 of the die's 320 windows found no marker outside the 18 rules
 that stock blocks break too (35,538 such markers, not judged), and the traced
-LVS matched every pin. Not run on this layout: gatesim, equiv, rtl, power and
-ir. The project's own checks on the same
+LVS matched every pin. ``signoff run --only power,ir`` gave 84.9 mW at TT
+on the workload (35.6 mW of standard cells and 49.3 mW that the SRAM Liberty
+states, so an estimate) and a static IR drop of 1.56% (10.9 mV) with the
+supplies taken at their M9 pins, against the limit of 3%. Not run on this
+layout: gatesim, equiv and rtl. The project's own checks on the same
 database pass: floorplan and scan chains, SLVT 21.5%, flops behind gates
 95.7%, keep-out clean (1,501,394 shapes searched), scan shift of all nine
 chains, and the four-state reset simulation.
