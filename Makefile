@@ -74,6 +74,7 @@ picture-final:
 	PICTURE_DB=$(FLOW_RESULTS)/6_final.odb PICTURE_BOXES=$(FLOW_WORK)/6_final.boxes \
 	  openroad -no_init -exit flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(FLOW_WORK)/6_final.boxes build/feq_final.png
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_RESULTS)/6_final.gds build/feq_layout.png
 
 # --------------------------------------------------------------------
 # Model, bench and checks

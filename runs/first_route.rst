@@ -67,3 +67,6 @@ layout: gatesim, equiv and rtl. The project's own checks on the same
 database pass: floorplan and scan chains, SLVT 21.5%, flops behind gates
 95.7%, keep-out clean (1,501,394 shapes searched), scan shift of all nine
 chains, and the four-state reset simulation.
+
+The picture ``first_route.png`` was made from 6_final.gds by ``make
+picture-final`` (``flow/layout_picture.py``, KLayout).
