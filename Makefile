@@ -59,7 +59,20 @@ redo-route:
 
 redo-final:
 	$(ORFS) SKIP_REPORT_METRICS=1 do-finish
-	$(ORFS) gds
+	$(ORFS) do-gds
+
+# Timing ECO on the routed database, written as the flow variant eco
+# Registers more than FEQ_ECO_LATE ps behind the mean, or with a clock edge
+# slower than FEQ_ECO_CLOCK_SLEW ps at SS, get their clock fixed. The slew
+# margin keeps signal nets clear of the 320 ps limit at FF too.
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco FEQ_ECO_SOURCE=base SKIP_REPORT_METRICS=1 \
+  FEQ_ECO_LATE=35 FEQ_ECO_CLOCK_SLEW=70 FEQ_ECO_GATE=ICGx4_ASAP7_75t_L SLEW_MARGIN=10
+
+.PHONY: eco
+
+eco: $(FLOW_RESULTS)/6_final.odb
+	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ECO_ORFS) do-6_report do-gds
 
 early: place
 	@test -f signoff/feq.toml || { echo "early: signoff/feq.toml is missing"; exit 1; }

@@ -57,7 +57,7 @@ proc feq_report_stage {name} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
       continue
     }
     incr cells
