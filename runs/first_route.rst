@@ -68,5 +68,14 @@ database pass: floorplan and scan chains, SLVT 21.5%, flops behind gates
 95.7%, keep-out clean (1,501,394 shapes searched), scan shift of all nine
 chains, and the four-state reset simulation.
 
+An ECO stage (``make eco``, ``flow/eco.tcl``) upsized the 21 register gates
+of the table queue to ICGx4, split 58 clock leaves and added 538 hold buffers
+on the routed database, then stopped in detailed routing after 47 minutes
+with ``DRT-1231`` (a pin with no access point, on a net it had not touched).
+It wrote no database, so its effect on the clock figures is not measured. A
+retry that unroutes such a net and routes again was added to the script and
+has not been run. The lasting fix is to place and size the register gates by
+their fanout before the tree is built.
+
 The picture ``first_route.png`` was made from 6_final.gds by ``make
 picture-final`` (``flow/layout_picture.py``, KLayout).
