@@ -17,8 +17,9 @@ corner keep-out in the north-east, the M7 to M9 mesh over all.
 **Status: not signed off.** The RTL of 0f26e18 has been routed to GDS, and
 its layout passes setup and hold at SS and FF in both modes with extracted
 parasitics, routing, DRC, LVS, power and IR drop. The `clocks` and
-`electrical` checks fail on a few pins, and gatesim and equivalence have not
-been run on the layout.
+`electrical` checks fail on a few pins; the ECO for them (`make eco`) stopped
+in routing and wrote no database. Gatesim and equivalence have not been run
+on the layout.
 The RTL is not frozen, and the later power changes (3b53317, 406b3b3) are
 not in the layout. Open items stand in `signoff/pending`.
 
