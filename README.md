@@ -83,7 +83,7 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
 
 - `make model`: unit tests of the reference model.
 - `make signoff-function`: `signoff run signoff/feq.toml --only
-  lock,design,bench,mutants`.
+  lock,design,bench,coverage,mutants`.
 - `make check-floorplan` and `make check-floorplan-fault`: the flow through
   placement (about 20 minutes), the floorplan and scan check on it, and the
   same check on a deliberately damaged copy, which must fail.
