@@ -478,16 +478,48 @@ estimator, the rotator and demapper lanes and the packer when burst control
 sees no work for them. Register gates, inferred from pipeline enables, cover
 the rest. At least 90% of the flip-flops are behind a gate.
 
+The clock tree is built from the ``clk`` and ``pclk`` ports with every
+register gate of more than eight sinks at ICGx4, and the SRAM clock pins hang
+on buffers beside register leaves, not on a tree of their own. Its budget at
+every corner is given below. Port budgets count from the mean register
+arrival, so the mean is the block's insertion delay as the chip's tree sees
+it. Half a period of it leaves the chip a latency that it can balance within
+one cycle, and the skew budget is what setup and hold repair inside the block
+absorb.
+
+.. table:: Clock tree budget
+
+   ===========================================  ==============================
+   Figure                                       Limit
+   ===========================================  ==============================
+   Insertion delay, mean register arrival       445 ps (half of 889 ps)
+   Skew, latest minus earliest register         178 ps (20% of 889 ps)
+   Port registers around the mean arrival       44.45 ps (5% of 889 ps)
+   Clock pin slew at TT                         60 ps
+   ===========================================  ==============================
+
 7. Floorplan
 ============
 
-The outline is a rectangle 1.25 times as wide as it is tall. The core is
-sized from the synthesized scan netlist so that standard cells and macros
-fill 52% of it, and the die adds a margin of 2.16 um on each side. The flow
-computes the size at each run (``flow/floorplan.tcl``). For the trial
-netlist (71,206 standard cells, 9,195 um2, and 5,618 um2 of macros) this gave
-a core of 192.4 x 153.9 um, against the first estimate of 166 x 133 um for
-50,000 cells. The outline is fixed at RTL freeze.
+The outline is a rectangle 1.25 times as wide as it is tall, fixed at RTL
+freeze (406b3b3). It was sized from the synthesized scan netlist of that RTL,
+so that its standard cells (9,793.4 um2) and macros (5,617.9 um2) fill 52%
+of the core, with the height rounded up to whole rows and the width to whole
+sites.
+
+.. table:: Frozen outline
+
+   ===========  =====================  ============
+   Item         Size                   Area
+   ===========  =====================  ============
+   Core         192.726 x 154.170 um   29,712.6 um2
+   Die          197.046 x 158.490 um   31,229.8 um2
+   Margin       2.16 um on each side
+   ===========  =====================  ============
+
+The outline is set in ``flow/config.mk``, and the floorplan hook rejects one
+that is not whole rows and sites. The floorplan check fails when the
+netlist fills the core to other than 52% within half a point.
 
 Data flows from west to east, and the floorplan follows it.
 

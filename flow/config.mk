@@ -49,7 +49,11 @@ export ABC_CLOCK_PERIOD_IN_PS  = 889
 # Floorplan
 # --------------------------------------------------------------------
 
-# The core outline is derived from the scan netlist in the hook.
+# Outline fixed at RTL freeze (406b3b3). The scan netlist of that RTL has
+# 9,793.4 um2 of standard cells and 5,617.9 um2 of macros, which fill 52%
+# of a 1.25:1 core of this size, rounded up to whole rows and sites.
+export FEQ_CORE_WIDTH      = 192.726
+export FEQ_CORE_HEIGHT     = 154.170
 export FEQ_UTILIZATION     = 0.52
 export FEQ_ASPECT          = 1.25
 export FEQ_CORE_MARGIN     = 2.16
@@ -89,6 +93,13 @@ export POST_CTS_TCL           = $(FEQ_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 20
+export FEQ_CLOCK_LEAF_SLEW    = 40
+
+# Repair aims below Liberty's 320 ps slew limit, since routed wires slow
+# the edges that placement estimates (up to 335.5 ps at FF on the first
+# routed layout, runs/first_route.rst).
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 10
 
 # --------------------------------------------------------------------
 # Routing

@@ -1,5 +1,5 @@
 # ====================================================================
-# cts.tcl   Clock wire estimate and SRAM clock pins before CTS
+# cts.tcl   Clock estimate, gate sizes and SRAM pins before CTS
 # ====================================================================
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on
@@ -30,3 +30,25 @@ if {[llength $::feq_sram_clocks] != 16} {
   utl::error FLW 981 "found [expr {[llength $::feq_sram_clocks] / 2}] SRAM clock pins, not 8"
 }
 puts "CTS: [expr {[llength $::feq_sram_clocks] / 2}] SRAM clock pins taken off the tree"
+
+# --------------------------------------------------------------------
+# Register gate sizes
+# --------------------------------------------------------------------
+
+# Synthesis maps every gate to ICGx1, which then drove a whole subtree over
+# its root wire (82 ps at TT on the table input queue of the first routed
+# layout). A gate with more than eight sinks is taken to ICGx4 of its own
+# Vt here, so that the tree is balanced with the delay of the final gate.
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^ICGx1_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> vt]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] <= 9} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$vt]
+  incr resized
+}
+puts "CTS: $resized register gates taken to ICGx4"

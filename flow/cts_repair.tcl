@@ -114,6 +114,9 @@ estimate_parasitics -placement
 
 feq_report_stage 4_cts_tree
 
+source $::env(FEQ_FLOW)/clock_fix.tcl
+feq_report_stage 4_cts_split
+
 # --------------------------------------------------------------------
 # Setup and hold repair
 # --------------------------------------------------------------------

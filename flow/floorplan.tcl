@@ -121,9 +121,15 @@ foreach lib [$db getLibs] {
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 
-set core_target [expr {($cell_area + $macro_area) / $::env(FEQ_UTILIZATION)}]
-set core_height [expr {ceil(sqrt($core_target / $::env(FEQ_ASPECT)) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_height * $::env(FEQ_ASPECT) / $site_width) * $site_width}]
+# The frozen outline must still be whole rows and sites, and the netlist
+# must still fill it at the planned utilization.
+set core_width  $::env(FEQ_CORE_WIDTH)
+set core_height $::env(FEQ_CORE_HEIGHT)
+set rows  [expr {$core_height / $row_height}]
+set sites [expr {$core_width / $site_width}]
+if {abs($rows - round($rows)) > 1e-3 || abs($sites - round($sites)) > 1e-3} {
+  utl::error FLW 902 "core $core_width x $core_height um is not whole rows and sites"
+}
 set margin      $::env(FEQ_CORE_MARGIN)
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]

@@ -20,8 +20,11 @@ parasitics, routing, DRC, LVS, power and IR drop. The `clocks` and
 `electrical` checks fail on a few pins; the ECO for them (`make eco`) stopped
 in routing and wrote no database. Gatesim and equivalence have not been run
 on the layout.
-The RTL is not frozen, and the later power changes (3b53317, 406b3b3) are
-not in the layout. Open items stand in `signoff/pending`.
+**RTL freeze: commit 406b3b3.** From this commit on, an RTL change needs a
+reason from a report, a review finding or a failing test, written in its
+commit. The outline was fixed from the frozen netlist (core 192.726 x
+154.170 um, die 197.046 x 158.490 um, 31,229.8 um2), and the frozen RTL is
+being rebuilt to GDS; the figures below are still from the earlier layout. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
