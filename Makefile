@@ -90,6 +90,60 @@ picture-final:
 	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_RESULTS)/6_final.gds build/feq_layout.png
 
 # --------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------
+
+VIEWS_DIR     ?= $(CURDIR)/build/views
+VIEWS_WORK    ?= $(VIEWS_DIR)_work
+VIEWS_ODB     ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_GDS     ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_SDC     ?= $(FLOW_RESULTS)/6_final.sdc
+VIEWS_THREADS := 2
+
+VIEWS_SESSION = FEQ_VIEWS_CORNER=$(1) FEQ_VIEWS_ODB=$(VIEWS_ODB) FEQ_VIEWS_SDC=$(VIEWS_SDC) \
+  FEQ_VIEWS_DIR=$(VIEWS_DIR) FEQ_VIEWS_WORK=$(VIEWS_WORK) \
+  openroad -no_init -threads $(VIEWS_THREADS) -exit flow/views.tcl > $(VIEWS_WORK)/views_$(1).log 2>&1 || \
+  { tail -20 $(VIEWS_WORK)/views_$(1).log; exit 1; }
+VIEWS_CHECK = openroad -python scripts/check_views.py --odb $(VIEWS_ODB) --views
+
+.PHONY: views views-fault
+
+$(VIEWS_DIR)/feq.gds: $(VIEWS_GDS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/feq.sdc: $(VIEWS_SDC)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# The slow session also writes the LEF and the netlist.
+$(VIEWS_DIR)/feq_SS.lib $(VIEWS_DIR)/feq_SS.spef $(VIEWS_DIR)/feq.lef $(VIEWS_DIR)/feq.v &: \
+    $(VIEWS_ODB) $(VIEWS_SDC) flow/views.tcl
+	mkdir -p $(VIEWS_WORK)
+	rm -f $(VIEWS_DIR)/feq_SS.lib $(VIEWS_DIR)/feq_SS.spef $(VIEWS_DIR)/feq.lef $(VIEWS_DIR)/feq.v
+	$(call VIEWS_SESSION,SS)
+
+# The fast session waits for the slow one, so that make -j keeps the
+# views within their two threads.
+$(VIEWS_DIR)/feq_FF.lib $(VIEWS_DIR)/feq_FF.spef &: \
+    $(VIEWS_ODB) $(VIEWS_SDC) flow/views.tcl | $(VIEWS_DIR)/feq_SS.lib
+	mkdir -p $(VIEWS_WORK)
+	rm -f $(VIEWS_DIR)/feq_FF.lib $(VIEWS_DIR)/feq_FF.spef
+	$(call VIEWS_SESSION,FF)
+
+views: $(VIEWS_DIR)/feq.gds $(VIEWS_DIR)/feq.sdc $(VIEWS_DIR)/feq_SS.lib $(VIEWS_DIR)/feq_FF.lib
+	$(VIEWS_CHECK) $(VIEWS_DIR)
+
+# The check must fail on damaged copies of the Liberty and the LEF.
+views-fault: views
+	rm -rf $(VIEWS_WORK)/fault
+	$(PYTHON_EXE) tests/faults/damage_views.py --views $(VIEWS_DIR) --damaged $(VIEWS_WORK)/fault
+	$(VIEWS_CHECK) $(VIEWS_WORK)/fault > $(VIEWS_WORK)/fault.txt 2>&1; \
+	  status=$$?; cat $(VIEWS_WORK)/fault.txt; \
+	  test $$status -ne 0 && grep -q "feq_SS.lib does not list port fft_tvalid" $(VIEWS_WORK)/fault.txt && \
+	  grep -q "feq.lef has no pin irq" $(VIEWS_WORK)/fault.txt
+
+# --------------------------------------------------------------------
 # Model, bench and checks
 # --------------------------------------------------------------------
 

@@ -9,21 +9,37 @@ Mitchell-FEQ integration notes
 1. Hand-off views
 =================
 
-The block is delivered as a hard macro ``feq``. The views below are built
-by ``make`` from the routed database.
+The block is delivered as a hard macro ``feq``. ``make views`` writes the
+views below into ``build/views`` from the routed database and fails when a
+view is missing or empty, or when the pins of the LEF, the Liberty models
+or the netlist differ from the ports of the database.
 
 .. table:: Views
 
-   ===========  ===============================================  ==========
-   View         Use                                              State
-   ===========  ===============================================  ==========
-   GDS          Layout, ASAP7 layer map of the flow              open
-   LEF          Abstract with pins on M4 to M7 and M9 supplies   open
-   Liberty      Timing models at SS and FF, one per corner       open
-   Netlist      Final Verilog netlist                            open
-   SPEF         Parasitics at each corner                        open
-   SDC          ``constraints/feq_func.sdc``, ``feq_shift.sdc``  available
-   ===========  ===============================================  ==========
+   ===============  ======  =======================================================
+   File             Corner  Contents
+   ===============  ======  =======================================================
+   ``feq.gds``      all     Layout as streamed by the flow
+   ``feq.lef``      all     Abstract from ``write_abstract_lef``, signal pins on M4
+                            and M5, supply pins on M9, obstructions as written
+   ``feq.v``        all     Routed netlist without fill, decap and tap cells
+   ``feq.sdc``      all     Mission-mode constraints as timed after routing
+   ``feq_SS.spef``  SS      Parasitics extracted with the platform's rules, which
+                            are the same at both corners
+   ``feq_FF.spef``  FF      Parasitics extracted with the same rules
+   ``feq_SS.lib``   SS      Timing model at 0.63 V and 100 C
+   ``feq_FF.lib``   FF      Timing model at 0.77 V and 0 C
+   ===============  ======  =======================================================
+
+Each Liberty model is written in an OpenROAD session that loads only the
+cells of its own corner and reads the SPEF extracted in that session. The
+model is built from the hand-off SDC with its ``set_driving_cell`` commands
+left out, because ``write_timing_model`` would otherwise add the delay of
+the assumed driver to every arc. The hand-off SDC is the flow's
+``write_sdc`` output after routing rather than ``constraints/feq_func.sdc``.
+Its port delays already name the register clock pin that the committed file
+chose at the mean clock arrival once the tree was built, so it can be read
+without the sign-off helper that the committed file sources.
 
 2. Clocks and resets
 ====================

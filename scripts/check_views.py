@@ -1,0 +1,419 @@
+# ====================================================================
+# check_views.py   Hand-off views against the routed database
+# ====================================================================
+
+import argparse
+import gzip
+import os
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+# odb is there when openroad -python runs this script.
+import odb
+
+CORNERS = ("SS", "FF")
+VIEWS = ["feq.gds", "feq.lef", "feq.v", "feq.sdc"] + \
+        [f"feq_{corner}.{kind}" for corner in CORNERS for kind in ("spef", "lib")]
+PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL"}
+
+faults = []
+
+
+def fault(text):
+    faults.append(text)
+
+
+# openroad -python prints a traceback for SystemExit, so the status is set
+# with os._exit once the output is flushed.
+def stop(status):
+    sys.stdout.flush()
+    os._exit(status)
+
+
+# --------------------------------------------------------------------
+# Database
+# --------------------------------------------------------------------
+
+def read_database(path):
+    database = odb.dbDatabase.create()
+    if odb.read_db(database, str(path)) is None or database.getChip() is None:
+        print(f"VIEWS FAIL: {path} could not be read")
+        stop(1)
+    block = database.getChip().getBlock()
+    ports = {}
+    for term in block.getBTerms():
+        ports[term.getName()] = (term.getSigType(), term.getIoType())
+    masters = Counter()
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() in PHYSICAL_TYPES or master.isEndCap():
+            continue
+        masters[master.getName()] += 1
+    micron = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    size = ((die.xMax() - die.xMin()) / micron, (die.yMax() - die.yMin()) / micron)
+    return block.getName(), ports, masters, size
+
+
+# --------------------------------------------------------------------
+# Liberty
+# --------------------------------------------------------------------
+
+GROUP = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{\s*$')
+SIMPLE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*?)"?\s*;?\s*$')
+COMPLEX = re.compile(r'^\s*(\w+)\s*\((.*)\)\s*;\s*$')
+
+
+class Group:
+    def __init__(self, kind, name):
+        self.kind = kind
+        self.name = name
+        self.attributes = {}
+        self.children = []
+
+    def groups(self, kind):
+        return [child for child in self.children if child.kind == kind]
+
+
+def read_liberty(path):
+    root = Group("file", path.name)
+    stack = [root]
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        if line.strip() == "}":
+            if len(stack) == 1:
+                fault(f"{path.name} line {number} closes a group that was never opened")
+                return None
+            stack.pop()
+            continue
+        match = GROUP.match(line)
+        if match:
+            group = Group(match.group(1), match.group(2))
+            stack[-1].children.append(group)
+            stack.append(group)
+            continue
+        match = SIMPLE.match(line) or COMPLEX.match(line)
+        if match:
+            stack[-1].attributes[match.group(1)] = match.group(2)
+            continue
+        fault(f"{path.name} line {number} is not understood: {line.strip()[:60]}")
+        return None
+    if len(stack) != 1:
+        fault(f"{path.name} ends inside the group {stack[-1].kind} ({stack[-1].name})")
+        return None
+    return root
+
+
+def liberty_pins(cell):
+    pins = {pin.name: pin for pin in cell.groups("pin")}
+    for bus in cell.groups("bus"):
+        pins.update({pin.name: pin for pin in bus.groups("pin")})
+    return pins
+
+
+def first_value(group, table):
+    for child in group.groups(table):
+        values = child.attributes.get("values", "").strip('"')
+        if values:
+            return float(values.split(",")[0])
+    return None
+
+
+def clock_to_output(pins):
+    delays = {}
+    for name, pin in pins.items():
+        for timing in pin.groups("timing"):
+            if timing.attributes.get("timing_type") in ("rising_edge", "falling_edge"):
+                key = (name, timing.attributes.get("related_pin", "").strip('"'))
+                delay = first_value(timing, "cell_rise")
+                if delay is not None:
+                    delays[key] = max(delay, delays.get(key, delay))
+    return delays
+
+
+def platform_nominal(platform, corner):
+    name = f"asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz"
+    path = platform / "lib" / "NLDM" / name
+    if not path.exists():
+        fault(f"the platform library {name} is missing")
+        return None
+    nominal = {}
+    with gzip.open(path, "rt") as library:
+        for line in library:
+            match = SIMPLE.match(line)
+            if match and match.group(1) in ("nom_voltage", "nom_temperature"):
+                nominal[match.group(1)] = float(match.group(2))
+            if len(nominal) == 2:
+                return nominal
+    fault(f"the platform library {name} gives no nominal voltage and temperature")
+    return None
+
+
+def check_liberty(views, corner, design, ports, clocks, platform):
+    name = f"feq_{corner}.lib"
+    root = read_liberty(views / name)
+    if root is None:
+        return None
+    libraries = root.groups("library")
+    if len(libraries) != 1 or libraries[0].name != f"feq_{corner}":
+        fault(f"{name} holds libraries {[library.name for library in libraries]}, not feq_{corner}")
+        return None
+    library = libraries[0]
+    cells = library.groups("cell")
+    if [cell.name for cell in cells] != [design]:
+        fault(f"{name} holds cells {[cell.name for cell in cells]}, not {design}")
+        return None
+
+    nominal = platform_nominal(platform, corner)
+    if nominal:
+        for key, value in nominal.items():
+            if float(library.attributes.get(key, "nan")) != value:
+                fault(f"{name} has {key} {library.attributes.get(key)}, not {value} of the {corner} cells")
+
+    pins = liberty_pins(cells[0])
+    for port in sorted(set(ports) - set(pins)):
+        fault(f"{name} does not list port {port}")
+    for pin in sorted(set(pins) - set(ports)):
+        fault(f"{name} lists pin {pin}, which is no port of the block")
+    for port, (signal, direction) in ports.items():
+        if port in pins and signal not in ("POWER", "GROUND"):
+            given = pins[port].attributes.get("direction", "").upper()
+            if given != direction:
+                fault(f"{name} gives {port} the direction {given}, not {direction}")
+    for clock in clocks:
+        if clock in pins and pins[clock].attributes.get("clock") != "true":
+            fault(f"{name} does not mark {clock} as a clock")
+
+    delays = clock_to_output(pins)
+    if not delays:
+        fault(f"{name} has no clock-to-output arc")
+    return delays
+
+
+# --------------------------------------------------------------------
+# LEF
+# --------------------------------------------------------------------
+
+LEF_STATEMENTS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", "END", "MACRO",
+                  "FOREIGN", "ORIGIN", "CLASS", "SIZE", "SYMMETRY", "SITE", "PIN", "DIRECTION",
+                  "USE", "SHAPE", "PORT", "LAYER", "RECT", "POLYGON", "OBS"}
+
+
+def check_lef(views, design, ports, size):
+    path = views / "feq.lef"
+    macros = []
+    pins = {}
+    pin = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] not in LEF_STATEMENTS:
+            fault(f"feq.lef line {number} is not understood: {line.strip()[:60]}")
+            return
+        if words[0] == "MACRO":
+            macros.append(words[1])
+        elif words[0] == "SIZE" and len(words) >= 4:
+            lef_size = (float(words[1]), float(words[3]))
+            if any(abs(given - die) > 0.001 for given, die in zip(lef_size, size)):
+                fault(f"feq.lef has the size {lef_size[0]} by {lef_size[1]}, not {size[0]} by {size[1]}")
+        elif words[0] == "PIN":
+            pin = {"direction": None, "use": None, "shapes": 0}
+            pins[words[1]] = pin
+        elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] in pins:
+            pin = None
+        elif pin is not None and words[0] == "DIRECTION":
+            pin["direction"] = words[1]
+        elif pin is not None and words[0] == "USE":
+            pin["use"] = words[1]
+        elif pin is not None and words[0] in ("RECT", "POLYGON"):
+            pin["shapes"] += 1
+    if macros != [design]:
+        fault(f"feq.lef holds macros {macros}, not {design}")
+    for port in sorted(set(ports) - set(pins)):
+        fault(f"feq.lef has no pin {port}")
+    for name in sorted(set(pins) - set(ports)):
+        fault(f"feq.lef has the pin {name}, which is no port of the block")
+    for name, (signal, direction) in ports.items():
+        if name not in pins:
+            continue
+        pin = pins[name]
+        if pin["shapes"] == 0:
+            fault(f"feq.lef pin {name} has no shape")
+        if pin["direction"] != direction:
+            fault(f"feq.lef gives {name} the direction {pin['direction']}, not {direction}")
+        wanted = signal if signal in ("POWER", "GROUND") else "SIGNAL"
+        if pin["use"] != wanted and not (wanted == "SIGNAL" and pin["use"] == "CLOCK"):
+            fault(f"feq.lef gives {name} the use {pin['use']}, not {wanted}")
+
+
+# --------------------------------------------------------------------
+# Netlist
+# --------------------------------------------------------------------
+
+DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;")
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+
+
+def check_netlist(views, design, ports, masters):
+    path = views / "feq.v"
+    modules = []
+    declared = {}
+    used = Counter()
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "module":
+            modules.append(words[1].rstrip("("))
+            continue
+        match = DECLARATION.match(line)
+        if match:
+            kind, high, low, name = match.groups()
+            if high is None:
+                declared[name] = kind.upper()
+            else:
+                step = 1 if int(low) >= int(high) else -1
+                for bit in range(int(high), int(low) + step, step):
+                    declared[f"{name}[{bit}]"] = kind.upper()
+            continue
+        match = INSTANCE.match(line)
+        if match and match.group(1) not in ("module", "assign", "wire"):
+            used[match.group(1)] += 1
+    if modules != [design]:
+        fault(f"feq.v holds modules {modules}, not {design}")
+    signals = {name: direction for name, (signal, direction) in ports.items()
+               if signal not in ("POWER", "GROUND")}
+    for name in sorted(set(signals) - set(declared)):
+        fault(f"feq.v does not declare port {name}")
+    for name in sorted(set(declared) - set(signals)):
+        fault(f"feq.v declares port {name}, which is no signal port of the block")
+    for master in sorted(set(used) | set(masters)):
+        if used[master] != masters[master]:
+            fault(f"feq.v has {used[master]} {master} cells, the database {masters[master]}")
+
+
+# --------------------------------------------------------------------
+# SDC, SPEF and GDS
+# --------------------------------------------------------------------
+
+def check_sdc(views, ports):
+    clocks = []
+    for number, line in enumerate((views / "feq.sdc").read_text().splitlines(), 1):
+        words = line.split()
+        if words and words[0] == "source":
+            fault(f"feq.sdc line {number} sources another file, so it does not stand alone")
+        if words and words[0] == "create_clock":
+            match = re.search(r"get_ports\s+\{?([\w\[\]]+)", line)
+            if not match or match.group(1) not in ports:
+                fault(f"feq.sdc line {number} creates a clock on no port of the block")
+            else:
+                clocks.append(match.group(1))
+    if not clocks:
+        fault("feq.sdc creates no clock")
+    return clocks
+
+
+def check_spef(views, corner, design):
+    name = f"feq_{corner}.spef"
+    header = None
+    nets = 0
+    last = ""
+    with open(views / name) as spef:
+        for line in spef:
+            if line.startswith("*DESIGN "):
+                header = line.split(None, 1)[1].strip().strip('"')
+            elif line.startswith("*D_NET "):
+                nets += 1
+            if line.strip():
+                last = line.strip()
+    if header != design:
+        fault(f"{name} is for the design {header}, not {design}")
+    if nets == 0:
+        fault(f"{name} holds no net")
+    if last != "*END":
+        fault(f"{name} does not end with a complete net")
+
+
+def check_gds(views):
+    with open(views / "feq.gds", "rb") as gds:
+        start = gds.read(4)
+        gds.seek(-4, os.SEEK_END)
+        end = gds.read(4)
+    if start != b"\x00\x06\x00\x02":
+        fault("feq.gds does not begin with a GDSII header record")
+    if end != b"\x00\x04\x04\x00":
+        fault("feq.gds does not end with an ENDLIB record")
+
+
+# --------------------------------------------------------------------
+# Main
+# --------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True, type=Path)
+    parser.add_argument("--views", required=True, type=Path)
+    parser.add_argument("--platform", type=Path,
+                        default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
+    arguments = parser.parse_args()
+
+    if not arguments.odb.is_file():
+        print(f"VIEWS FAIL: no database at {arguments.odb}")
+        stop(1)
+    design, ports, masters, size = read_database(arguments.odb)
+    if not ports:
+        print(f"VIEWS FAIL: {arguments.odb} has no ports")
+        stop(1)
+
+    present = []
+    for view in VIEWS:
+        path = arguments.views / view
+        if not path.is_file():
+            fault(f"{view} is missing")
+        elif path.stat().st_size == 0:
+            fault(f"{view} is empty")
+        else:
+            present.append(view)
+
+    clocks = check_sdc(arguments.views, ports) if "feq.sdc" in present else []
+    if "feq.gds" in present:
+        check_gds(arguments.views)
+    if "feq.lef" in present:
+        check_lef(arguments.views, design, ports, size)
+    if "feq.v" in present:
+        check_netlist(arguments.views, design, ports, masters)
+    delays = {}
+    for corner in CORNERS:
+        if f"feq_{corner}.spef" in present:
+            check_spef(arguments.views, corner, design)
+        if f"feq_{corner}.lib" in present:
+            delays[corner] = check_liberty(arguments.views, corner, design, ports, clocks,
+                                           arguments.platform)
+
+    # A fast model with the slow corner's clock-to-output delays would hide
+    # hold misses at the top, so every fast arc must be the shorter one.
+    if delays.get("SS") and delays.get("FF"):
+        for key in sorted(set(delays["SS"]) | set(delays["FF"])):
+            slow = delays["SS"].get(key)
+            fast = delays["FF"].get(key)
+            if slow is None or fast is None:
+                fault(f"{key[0]} has a clock-to-output arc from {key[1]} at one corner only")
+            elif fast >= slow:
+                fault(f"{key[0]} from {key[1]} is {fast:.1f} ps at FF, not below {slow:.1f} ps at SS")
+
+    for view in present:
+        print(f"{view:<16} {(arguments.views / view).stat().st_size:>12} bytes")
+    if faults:
+        print(f"VIEWS FAIL: {len(faults)} faults")
+        for text in faults:
+            print(f"  {text}")
+        stop(1)
+    print(f"VIEWS PASS: {len(VIEWS)} views, {len(ports)} ports")
+    stop(0)
+
+
+main()
