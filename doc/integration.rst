@@ -48,6 +48,9 @@ without the sign-off helper that the committed file sources.
 may be asserted asynchronously. Each must be held low for at least 40 ns, and
 the block synchronizes both edges to its own clock, so the stream ports close
 and open on clock edges, three cycles at most after the reset pin changes.
+At power-up the stream ports may show valid or ready for those first three
+cycles, with no data behind them, so the LDPC decoder should hold
+``llr_ready`` low while it is in reset itself.
 During scan shift (``scan_en`` and ``test_mode`` high) both clocks run at
 10 ns and the reset synchronizers are bypassed.
 

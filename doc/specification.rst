@@ -448,7 +448,11 @@ flip-flops, so every register, clock gate and port sees the reset on a clock
 edge. The synchronized reset is a synchronous reset for the registers, forces
 every clock gate open, and closes ``fft_tready``, ``tbl_tready`` and
 ``llr_valid`` in the same cycle. The ports close three ``clk`` cycles at most
-after ``rst_n`` falls and open again three cycles at most after it rises.
+after ``rst_n`` falls and open again three cycles at most after it rises. At
+power-up the three cycles count from the first edge of ``clk`` with
+``rst_n`` low. Until then the stream ports show the start values of their
+registers, so a beat in those cycles carries no data, and the neighbours
+must ignore it or hold their own ready or valid low in reset.
 While ``rst_n`` is low no beat is accepted or sent, and an APB access to a core
 register completes with ``pslverr``. In test mode the reset synchronizers are
 bypassed, so ``rst_n`` resets the ``clk`` domain directly and the stream ports

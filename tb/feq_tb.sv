@@ -238,6 +238,7 @@ module feq_tb;
   int           llr_next            = 0;
   int           llr_limit           = 0;
   int           llr_transfers       = 0;
+  int           power_up_beats      = 0;
   int           output_stall_left   = 0;
   logic [31:0]  output_random;
 
@@ -812,7 +813,12 @@ module feq_tb;
     logic [105:0] got;
     int           latency;
 
-    if (llr_valid && llr_ready) begin
+    // At power-up the output registers hold their start values until the
+    // synchronized reset closes the port, so a beat before the first
+    // release of rst_n carries no data.
+    if (llr_valid && llr_ready && !rst_n && !rst_released_once)
+      power_up_beats++;
+    else if (llr_valid && llr_ready) begin
       got = {llr_user, llr_last, llr_data};
       last_llr_ns = $realtime;
       llr_transfers++;
@@ -1514,6 +1520,8 @@ module feq_tb;
   task automatic report_figures();
     $display("beats: %0d in, %0d table words, %0d LLR beats out of %0d expected",
              fft_transfers, tbl_transfers, llr_transfers, llr_count);
+    if (power_up_beats > 0)
+      $display("power-up: %0d LLR beats before the first rst_n release, not checked", power_up_beats);
 
     if (print_figures) begin
       if (symbol_samples > 0)
