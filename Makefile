@@ -13,7 +13,9 @@ NUM_CORES  := 8
 # --------------------------------------------------------------------
 
 FLOW_WORK    := $(CURDIR)/build/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/feq/base
+# A variant keeps a second layout beside the main one (base).
+FLOW_VARIANT ?= base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/feq/$(FLOW_VARIANT)
 
 # The platform resets DONT_USE_CELLS, so the list is given here whole.
 # DFFHQx4 has no scan twin.
@@ -22,6 +24,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
@@ -65,7 +68,7 @@ redo-final:
 # Registers more than FEQ_ECO_LATE ps behind the mean, or with a clock edge
 # slower than FEQ_ECO_CLOCK_SLEW ps at SS, get their clock fixed. The slew
 # margin keeps signal nets clear of the 320 ps limit at FF too.
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco FEQ_ECO_SOURCE=base SKIP_REPORT_METRICS=1 \
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco FEQ_ECO_SOURCE=$(FLOW_VARIANT) SKIP_REPORT_METRICS=1 \
   FEQ_ECO_LATE=35 FEQ_ECO_CLOCK_SLEW=70 FEQ_ECO_GATE=ICGx4_ASAP7_75t_L SLEW_MARGIN=10
 
 .PHONY: eco

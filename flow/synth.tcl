@@ -8,6 +8,25 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # --------------------------------------------------------------------
+# Registers as in the RTL
+# --------------------------------------------------------------------
+
+# Memories are mapped to one register per word here, and the CORDIC
+# angle ROM that the frontend builds from its case statement to logic.
+# Left to synth, memory_dff would register the ROM output and
+# opt_mem_widen would merge words, so flop names would no longer
+# follow the RTL.
+memory_collect
+memory_map
+
+# Give pending_beat[104] an init value of 0 so that opt_dff keeps it.
+# The bit is only ever loaded with 1 and its start value is free, so it
+# would otherwise be folded to a constant. The init value is cleared
+# before mapping.
+select -assert-count 1 feq_llr_packer*/w:pending_beat
+setattr -set init "106'bx0[string repeat x 104]" feq_llr_packer*/w:pending_beat
+
+# --------------------------------------------------------------------
 # Coarse synthesis, units kept
 # --------------------------------------------------------------------
 
@@ -57,6 +76,7 @@ if {[env_var_exists_and_non_empty ADDER_MAP_FILE]} {
   opt -fast -purge
 }
 
+setattr -unset init
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt

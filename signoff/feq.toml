@@ -5,15 +5,16 @@
 include = "signoff/feq.limits.toml"
 design  = "design.json"
 
-# The stage of the flow that the layout checks read; an earlier one serves
+# The flow variant and stage that the checks read; an earlier stage serves
 # while the layout is not yet routed (-D stage=4_cts).
 [vars]
-stage = "6_final"
+variant = "base"
+stage   = "6_final"
 
 [files]
-synth = "build/flow/results/asap7/feq/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/feq/base/$stage.odb"
-gds   = "build/flow/results/asap7/feq/base/6_final.gds"
+synth = "build/flow/results/asap7/feq/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/feq/$variant/$stage.odb"
+gds   = "build/flow/results/asap7/feq/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
