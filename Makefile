@@ -193,31 +193,65 @@ ci: model signoff-function check-floorplan check-floorplan-fault early-global
 # Power estimate
 # --------------------------------------------------------------------
 
-POWER_THREADS ?= 4
+POWER_THREADS    ?= 3
+POWER_FINAL_ODB  ?= $(FLOW_RESULTS)/6_final.odb
+POWER_FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+POWER_FINAL_WORK ?= $(CURDIR)/build/own/power
+POWER_FAULT_WORK  = $(POWER_FINAL_WORK)/fault
 
-.PHONY: power-estimate
+POWER_FINAL = POWER_ODB=$(POWER_FINAL_ODB) POWER_THREADS=$(POWER_THREADS) scripts/power_estimate.sh
+
+.PHONY: power-estimate check-power check-power-fault
 
 power-estimate: synth
 	POWER_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v POWER_WORK=build/power POWER_THREADS=$(POWER_THREADS) \
 	  scripts/power_estimate.sh
 
+check-power:
+	POWER_SPEF=$(POWER_FINAL_SPEF) POWER_WORK=$(POWER_FINAL_WORK) $(POWER_FINAL)
+
+# The check must fail without its SPEF, and on a copy of the SPEF whose
+# clock nets weigh 100 times more and whose APB nets have no parasitics.
+# The copy reuses the dumps of the last check-power run.
+check-power-fault:
+	rm -rf $(POWER_FAULT_WORK)
+	mkdir -p $(POWER_FAULT_WORK)
+	POWER_SPEF=$(POWER_FAULT_WORK)/missing.spef POWER_WORK=$(POWER_FAULT_WORK)/missing $(POWER_FINAL) \
+	  > $(POWER_FAULT_WORK)/missing.txt 2>&1; \
+	  status=$$?; cat $(POWER_FAULT_WORK)/missing.txt; \
+	  test $$status -ne 0 && grep -q "FAIL SPEF .*/missing.spef is missing" $(POWER_FAULT_WORK)/missing.txt
+	POWER_SPEF=$(POWER_FINAL_SPEF) POWER_DAMAGED_SPEF=$(POWER_FAULT_WORK)/damaged.spef \
+	  tclsh tests/faults/damage_power.tcl
+	POWER_SPEF=$(POWER_FAULT_WORK)/damaged.spef POWER_ACTIVITY=$(POWER_FINAL_WORK) \
+	  POWER_WORK=$(POWER_FAULT_WORK)/damaged $(POWER_FINAL) > $(POWER_FAULT_WORK)/damaged.txt 2>&1; \
+	  status=$$?; cat $(POWER_FAULT_WORK)/damaged.txt; \
+	  test $$status -ne 0 && grep -q "idle is .* of full load" $(POWER_FAULT_WORK)/damaged.txt && \
+	  grep -q "drivers with loads have no parasitics" $(POWER_FAULT_WORK)/damaged.txt
+	rm -f $(POWER_FAULT_WORK)/damaged.spef
+
 # --------------------------------------------------------------------
 # Own checks
 # --------------------------------------------------------------------
 
-OWN_WORK    := $(CURDIR)/build/own
-OWN_ODB     ?= $(FLOW_RESULTS)/6_final.odb
-OWN_CHAINS  ?= $(FLOW_WORK)/reports/asap7/feq/base/scan_chains.txt
-OWN_SPEF    ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.spef),$(FLOW_RESULTS)/6_final.spef,extract)
-OWN_THREADS ?= 3
-OWN_CORNERS := slow typical fast
-OWN_POWER   := $(shell grep -qs '^power-estimate:' $(firstword $(MAKEFILE_LIST)) && echo power-estimate)
+OWN_WORK      ?= $(CURDIR)/build/own
+OWN_ODB       ?= $(FLOW_RESULTS)/6_final.odb
+OWN_FLOORPLAN ?= $(FLOW_RESULTS)/2_floorplan.odb
+OWN_CHAINS    ?= $(FLOW_WORK)/reports/asap7/feq/$(FLOW_VARIANT)/scan_chains.txt
+OWN_SPEF      ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.spef),$(FLOW_RESULTS)/6_final.spef,extract)
+OWN_THREADS   ?= 3
+OWN_CORNERS   := slow typical fast
+OWN_FAULT      = $(OWN_WORK)/fault
+
+OWN_OPENROAD = openroad -threads $(OWN_THREADS) -no_init -exit
 
 CLOCK_REPORT = FEQ_ODB=$(1) FEQ_PARASITICS=$(2) FEQ_WORK=$(3) FEQ_SDC=constraints/feq_func.sdc \
-  openroad -no_init -exit scripts/clock_report.tcl
+  $(OWN_OPENROAD) scripts/clock_report.tcl
 
-.PHONY: check-scan check-xprop check-cells check-clocks own-checks
-.PHONY: check-scan-fault check-xprop-fault check-cells-fault check-clocks-fault
+CELL_CHECK = FEQ_ODB=$(1) FEQ_FLOORPLAN_ODB=$(OWN_FLOORPLAN) FEQ_FLOW_CONFIG=$(2) \
+  $(OWN_OPENROAD) scripts/check_cells.tcl
+
+.PHONY: check-scan check-xprop check-cells check-clocks check-placed own-checks own-faults
+.PHONY: check-scan-fault check-xprop-fault check-cells-fault check-clocks-fault check-placed-fault
 
 check-scan:
 	$(PYTHON_EXE) scripts/scan_shift.py --odb $(OWN_ODB) --chains $(OWN_CHAINS) \
@@ -227,7 +261,7 @@ check-xprop:
 	$(PYTHON_EXE) scripts/xprop_sim.py --odb $(OWN_ODB) --work $(OWN_WORK)/xprop
 
 check-cells:
-	FEQ_ODB=$(OWN_ODB) openroad -no_init -exit scripts/check_cells.tcl
+	$(call CELL_CHECK,$(OWN_ODB),flow/config.mk)
 
 check-clocks:
 	mkdir -p $(OWN_WORK)
@@ -239,47 +273,122 @@ check-clocks:
 	done; \
 	exit $$status
 
-own-checks: check-cells check-clocks check-scan check-xprop $(OWN_POWER)
+# Floorplan and scan targets on the final database
+check-placed:
 	FEQ_STAGE=placed FEQ_ODB=$(OWN_ODB) $(FLOORPLAN_CHECK)
+
+own-checks: check-cells check-clocks check-scan check-xprop check-placed check-power
 
 # Each check must fail on a deliberately damaged copy of its database.
 check-scan-fault:
-	mkdir -p $(OWN_WORK)/fault
-	FEQ_ODB=$(OWN_ODB) FEQ_SCAN_CHAINS=$(OWN_CHAINS) FEQ_DAMAGED_ODB=$(OWN_WORK)/fault/scan.odb \
-	  openroad -no_init -exit tests/faults/damage_scan.tcl
-	$(PYTHON_EXE) scripts/scan_shift.py --odb $(OWN_WORK)/fault/scan.odb --chains $(OWN_CHAINS) \
-	  --work $(OWN_WORK)/fault/scan --threads $(OWN_THREADS) > $(OWN_WORK)/fault/scan.txt; \
-	  status=$$?; cat $(OWN_WORK)/fault/scan.txt; \
-	  test $$status -ne 0 && grep -q "SCAN SHIFT FAIL: chains \[0, 1, 3\] do not shift" $(OWN_WORK)/fault/scan.txt
+	mkdir -p $(OWN_FAULT)
+	FEQ_ODB=$(OWN_ODB) FEQ_SCAN_CHAINS=$(OWN_CHAINS) FEQ_DAMAGED_ODB=$(OWN_FAULT)/scan.odb \
+	  $(OWN_OPENROAD) tests/faults/damage_scan.tcl
+	$(PYTHON_EXE) scripts/scan_shift.py --odb $(OWN_FAULT)/scan.odb --chains $(OWN_CHAINS) \
+	  --work $(OWN_FAULT)/scan --threads $(OWN_THREADS) > $(OWN_FAULT)/scan.txt; \
+	  status=$$?; cat $(OWN_FAULT)/scan.txt; \
+	  test $$status -ne 0 && grep -q "SCAN SHIFT FAIL: chains \[0, 1, 3\] do not shift" $(OWN_FAULT)/scan.txt
 
 check-xprop-fault:
-	mkdir -p $(OWN_WORK)/fault
-	FEQ_ODB=$(OWN_ODB) FEQ_DAMAGED_ODB=$(OWN_WORK)/fault/xprop.odb \
-	  openroad -no_init -exit tests/faults/damage_xprop.tcl
-	$(PYTHON_EXE) scripts/xprop_sim.py --odb $(OWN_WORK)/fault/xprop.odb \
-	  --work $(OWN_WORK)/fault/xprop > $(OWN_WORK)/fault/xprop.txt; \
-	  status=$$?; cat $(OWN_WORK)/fault/xprop.txt; \
-	  test $$status -ne 0 && grep -q "pready is x" $(OWN_WORK)/fault/xprop.txt && \
-	  grep -q "XPROP FAIL" $(OWN_WORK)/fault/xprop.txt
+	mkdir -p $(OWN_FAULT)
+	FEQ_ODB=$(OWN_ODB) FEQ_DAMAGED_ODB=$(OWN_FAULT)/xprop.odb \
+	  $(OWN_OPENROAD) tests/faults/damage_xprop.tcl
+	$(PYTHON_EXE) scripts/xprop_sim.py --odb $(OWN_FAULT)/xprop.odb \
+	  --work $(OWN_FAULT)/xprop > $(OWN_FAULT)/xprop.txt; \
+	  status=$$?; cat $(OWN_FAULT)/xprop.txt; \
+	  test $$status -ne 0 && grep -q "pready is x" $(OWN_FAULT)/xprop.txt && \
+	  grep -q "XPROP FAIL" $(OWN_FAULT)/xprop.txt
 
+# The damaged copy of the flow settings freezes a core of another size.
 check-cells-fault:
-	mkdir -p $(OWN_WORK)/fault
-	FEQ_ODB=$(OWN_ODB) FEQ_DAMAGED_ODB=$(OWN_WORK)/fault/cells.odb \
-	  openroad -no_init -exit tests/faults/damage_cells.tcl
-	FEQ_ODB=$(OWN_WORK)/fault/cells.odb openroad -no_init -exit scripts/check_cells.tcl \
-	  > $(OWN_WORK)/fault/cells.txt; \
-	  status=$$?; cat $(OWN_WORK)/fault/cells.txt; \
-	  test $$status -ne 0 && grep -q "SLVT share .* is over 35%" $(OWN_WORK)/fault/cells.txt && \
-	  grep -q "of flops are behind clock gates, under 90%" $(OWN_WORK)/fault/cells.txt && \
-	  grep -q "lies in the keep-out" $(OWN_WORK)/fault/cells.txt && \
-	  grep -q "damage_wire has a M3 wire shape in the keep-out" $(OWN_WORK)/fault/cells.txt && \
-	  grep -q "M2 fill shape lies in the keep-out" $(OWN_WORK)/fault/cells.txt
+	mkdir -p $(OWN_FAULT)
+	FEQ_ODB=$(OWN_ODB) FEQ_DAMAGED_ODB=$(OWN_FAULT)/cells.odb \
+	  FEQ_FLOW_CONFIG=flow/config.mk FEQ_DAMAGED_CONFIG=$(OWN_FAULT)/config.mk \
+	  $(OWN_OPENROAD) tests/faults/damage_cells.tcl
+	$(call CELL_CHECK,$(OWN_FAULT)/cells.odb,$(OWN_FAULT)/config.mk) > $(OWN_FAULT)/cells.txt; \
+	  status=$$?; cat $(OWN_FAULT)/cells.txt; \
+	  test $$status -ne 0 && grep -q "slvt_share  *SLVT share .* is over 35%" $(OWN_FAULT)/cells.txt && \
+	  grep -q "gated_flops  *.* of flops are behind clock gates, under 90%" $(OWN_FAULT)/cells.txt && \
+	  grep -q "keepout  *cell .* lies in the keep-out" $(OWN_FAULT)/cells.txt && \
+	  grep -q "keepout  *damage_wire has a M3 wire shape in the keep-out" $(OWN_FAULT)/cells.txt && \
+	  grep -q "keepout  *a M2 fill shape lies in the keep-out" $(OWN_FAULT)/cells.txt && \
+	  grep -q "utilization  *core .* differs from the floorplan's" $(OWN_FAULT)/cells.txt && \
+	  grep -q "utilization  *core .* not FEQ_CORE_WIDTH x FEQ_CORE_HEIGHT 150.000 x 120.000" $(OWN_FAULT)/cells.txt && \
+	  grep -q "utilization  *starting utilization .* is not 52% within 0.5 points" $(OWN_FAULT)/cells.txt
 
+# One register loses its clock, and one leaf gets 40 buffers in front.
 check-clocks-fault:
-	mkdir -p $(OWN_WORK)/fault
-	FEQ_ODB=$(OWN_ODB) FEQ_DAMAGED_ODB=$(OWN_WORK)/fault/clocks.odb \
-	  openroad -no_init -exit tests/faults/damage_clocks.tcl
-	FEQ_CORNER=typical $(call CLOCK_REPORT,$(OWN_WORK)/fault/clocks.odb,$(OWN_SPEF),$(OWN_WORK)/fault) \
-	  > $(OWN_WORK)/fault/clocks.txt; \
-	  status=$$?; cat $(OWN_WORK)/fault/clocks.txt; \
-	  test $$status -ne 0 && grep -q "is reached by 0 clocks" $(OWN_WORK)/fault/clocks.txt
+	mkdir -p $(OWN_FAULT)
+	FEQ_ODB=$(OWN_ODB) FEQ_DAMAGED_ODB=$(OWN_FAULT)/clocks.odb \
+	  $(OWN_OPENROAD) tests/faults/damage_clocks.tcl
+	FEQ_CORNER=typical $(call CLOCK_REPORT,$(OWN_FAULT)/clocks.odb,$(OWN_SPEF),$(OWN_FAULT)) \
+	  > $(OWN_FAULT)/clocks.txt; \
+	  status=$$?; cat $(OWN_FAULT)/clocks.txt; \
+	  test $$status -ne 0 && grep -q "is reached by 0 clocks" $(OWN_FAULT)/clocks.txt
+	FEQ_ODB=$(OWN_ODB) FEQ_DAMAGED_ODB=$(OWN_FAULT)/clock_tree.odb \
+	  $(OWN_OPENROAD) tests/faults/damage_clock_tree.tcl
+	FEQ_CORNER=typical $(call CLOCK_REPORT,$(OWN_FAULT)/clock_tree.odb,$(OWN_SPEF),$(OWN_FAULT)) \
+	  > $(OWN_FAULT)/clock_tree.txt; \
+	  status=$$?; cat $(OWN_FAULT)/clock_tree.txt; \
+	  test $$status -ne 0 && \
+	  grep -q "clock_insertion  *typical/clk mean insertion delay .* ps is over 445 ps" $(OWN_FAULT)/clock_tree.txt && \
+	  grep -q "clock_skew  *typical/clk skew .* ps is over 178 ps" $(OWN_FAULT)/clock_tree.txt
+
+check-placed-fault:
+	mkdir -p $(OWN_FAULT)
+	FEQ_ODB=$(OWN_ODB) FEQ_DAMAGED_ODB=$(OWN_FAULT)/placed.odb \
+	  $(OWN_OPENROAD) tests/faults/damage_floorplan.tcl
+	FEQ_STAGE=placed FEQ_ODB=$(OWN_FAULT)/placed.odb $(FLOORPLAN_CHECK) > $(OWN_FAULT)/placed.txt; \
+	  status=$$?; cat $(OWN_FAULT)/placed.txt; \
+	  test $$status -ne 0 && grep -q "keepout  *cell .* lies in the keep-out" $(OWN_FAULT)/placed.txt && \
+	  grep -q "macros  *T0 is R0, not MY" $(OWN_FAULT)/placed.txt
+
+own-faults: check-cells-fault check-clocks-fault check-scan-fault check-xprop-fault check-placed-fault \
+  check-power-fault own-summary-fault
+
+# --------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------
+
+OWN_SIGNOFF := cells clocks scan xprop placed power
+
+OWN_SUMMARY = $(PYTHON_EXE) scripts/own_summary.py --work $(1) --signoff $(1)/signoff.log \
+  --pending signoff/pending --corners "$(OWN_CORNERS)"
+
+.PHONY: signoff signoff-only own-summary own-summary-fault
+
+signoff: final
+	$(MAKE) --no-print-directory signoff-only
+
+# The verdict of signoff is read from its log by the summary, so the own
+# checks run whatever it says. Each check writes NAME.log and NAME.status.
+signoff-only:
+	mkdir -p $(OWN_WORK)
+	rm -f $(foreach name,signoff $(OWN_SIGNOFF),$(OWN_WORK)/$(name).log $(OWN_WORK)/$(name).status)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --record 2>&1 | tee $(OWN_WORK)/signoff.log
+	for name in $(OWN_SIGNOFF); do \
+	  echo "own check $$name"; \
+	  $(MAKE) --no-print-directory check-$$name > $(OWN_WORK)/$$name.log 2>&1; \
+	  echo $$? > $(OWN_WORK)/$$name.status; \
+	done
+	$(call OWN_SUMMARY,$(OWN_WORK))
+
+own-summary:
+	$(call OWN_SUMMARY,$(OWN_WORK))
+
+# The summary must fail on a missing output, on an output without its
+# result lines and on a sign-off log without a verdict. It damages a copy
+# of the outputs of the last signoff-only run.
+own-summary-fault:
+	rm -rf $(OWN_FAULT)/summary
+	mkdir -p $(OWN_FAULT)/summary
+	cp $(foreach name,signoff $(OWN_SIGNOFF),$(OWN_WORK)/$(name).log) \
+	  $(foreach name,$(OWN_SIGNOFF),$(OWN_WORK)/$(name).status) $(OWN_FAULT)/summary/
+	rm $(OWN_FAULT)/summary/cells.log
+	grep -v '^result' $(OWN_WORK)/clocks.log > $(OWN_FAULT)/summary/clocks.log
+	grep -v '^SIGNOFF ' $(OWN_WORK)/signoff.log > $(OWN_FAULT)/summary/signoff.log
+	$(call OWN_SUMMARY,$(OWN_FAULT)/summary) > $(OWN_FAULT)/summary.txt; \
+	  status=$$?; cat $(OWN_FAULT)/summary.txt; \
+	  test $$status -ne 0 && grep -q "^OWN FAIL (cells: no output" $(OWN_FAULT)/summary.txt && \
+	  grep -q "clocks: no result for clock_insertion at slow" $(OWN_FAULT)/summary.txt && \
+	  grep -q "signoff: no verdict line in" $(OWN_FAULT)/summary.txt

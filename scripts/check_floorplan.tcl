@@ -2,14 +2,39 @@
 # check_floorplan.tcl   Placed design against floorplan and scan targets
 # ====================================================================
 
-# Run twice by make: FEQ_STAGE=floorplan on the floorplan database for the
-# outline, FEQ_STAGE=placed on the placed one for the rest. FEQ_ODB names
-# the database and FEQ_FLOW_CONFIG the flow settings.
+# FEQ_STAGE=floorplan checks the outline on the floorplan database, and
+# FEQ_STAGE=placed the rest on a placed or routed one. FEQ_ODB names the
+# database and FEQ_FLOW_CONFIG the flow settings.
 
-set faults {}
-proc fault {text} {
+set faults  {}
+set figures [dict create]
+proc fault {key text} {
   global faults
-  lappend faults $text
+  lappend faults [list $key $text]
+}
+
+# One result line for each key of the stage, which the summary of make
+# signoff reads. The figure is the count of faults unless one is given.
+proc finish {keys} {
+  global faults figures
+  foreach key $keys {
+    set count [llength [lsearch -all -index 0 -exact $faults $key]]
+    set figure $count
+    set limit 0
+    if {[dict exists $figures $key]} {
+      lassign [dict get $figures $key] figure limit
+    }
+    puts [string trimright [format "result  %-16s %-10s %-10s %-5s" $key $figure $limit [expr {$count ? "fail" : "pass"}]]]
+  }
+  if {[llength $faults] > 0} {
+    puts "FLOORPLAN CHECK FAIL"
+    foreach item $faults {
+      puts [format "  %-16s %s" {*}$item]
+    }
+    exit 1
+  }
+  puts "FLOORPLAN CHECK PASS"
+  exit 0
 }
 
 proc um {value} {
@@ -24,6 +49,17 @@ proc overlaps {box x0 y0 x1 y1} {
 # Outline and starting utilization, on the floorplan
 # --------------------------------------------------------------------
 
+foreach name {FEQ_ODB FEQ_FLOW_CONFIG} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    fault input "$name names no file ('[expr {[info exists ::env($name)] ? $::env($name) : ""}]')"
+  }
+}
+if {![info exists ::env(FEQ_STAGE)] || $::env(FEQ_STAGE) ni {floorplan placed}} {
+  fault input "FEQ_STAGE is not floorplan or placed"
+}
+if {[llength $faults] > 0} {
+  finish {}
+}
 read_db $::env(FEQ_ODB)
 set block [ord::get_db_block]
 if {$::env(FEQ_STAGE) eq "floorplan"} {
@@ -32,7 +68,7 @@ set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - 1.25) > 0.01} {
-  fault [format "core aspect %.3f, not 1.25" $aspect]
+  fault utilization [format "core aspect %.3f, not 1.25" $aspect]
 }
 
 set area 0.0
@@ -44,8 +80,9 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
-if {abs($utilization - 52.0) > 1.0} {
-  fault [format "starting utilization %.1f%%, not 52%%" $utilization]
+dict set figures utilization [list [format %.1f%% $utilization] 52+-0.5%]
+if {abs($utilization - 52.0) > 0.5} {
+  fault utilization [format "starting utilization %.1f%%, not 52%% within 0.5 points" $utilization]
 }
 puts [format "core %.3f x %.3f um, aspect %.3f, starting utilization %.1f%%" \
   $core_width $core_height $aspect $utilization]
@@ -69,7 +106,7 @@ set ky1 [$die yMax]
 
 foreach inst [$block getInsts] {
   if {[overlaps [$inst getBBox] $kx0 $ky0 $kx1 $ky1]} {
-    fault "cell [$inst getName] lies in the keep-out"
+    fault keepout "cell [$inst getName] lies in the keep-out"
   }
 }
 
@@ -82,7 +119,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 if {!$blocked} {
-  fault "no hard placement blockage covers the keep-out"
+  fault keepout "no hard placement blockage covers the keep-out"
 }
 
 foreach layer {M1 M2 M3 M4} {
@@ -95,7 +132,7 @@ foreach layer {M1 M2 M3 M4} {
     }
   }
   if {!$covered} {
-    fault "no $layer routing obstruction covers the keep-out"
+    fault keepout "no $layer routing obstruction covers the keep-out"
   }
 }
 
@@ -108,7 +145,7 @@ foreach net [$block getNets] {
         continue
       }
       if {[overlaps $shape $kx0 $ky0 $kx1 $ky1]} {
-        fault "[$net getName] has a [$layer getName] shape in the keep-out"
+        fault keepout "[$net getName] has a [$layer getName] shape in the keep-out"
         break
       }
     }
@@ -141,10 +178,10 @@ foreach bterm [$block getBTerms] {
     default { set wanted south }
   }
   if {$side ne $wanted} {
-    fault "port $name is on the $side edge, not $wanted"
+    fault pin_sides "port $name is on the $side edge, not $wanted"
   }
   if {$side eq "east" && [$box yMax] > $ky0} {
-    fault "port $name lies beside the keep-out"
+    fault pin_sides "port $name lies beside the keep-out"
   }
 }
 
@@ -156,7 +193,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[dict size $macros] != 8} {
-  fault "found SRAMs [lsort [dict keys $macros]], not T0-T3 and S0-S3"
+  fault macros "found SRAMs [lsort [dict keys $macros]], not T0-T3 and S0-S3"
 } else {
   # The SRAM pins are on its west edge in R0, so MY faces them east.
   set previous -1
@@ -165,29 +202,29 @@ if {[dict size $macros] != 8} {
     set inst [dict get $macros $name]
     set box  [$inst getBBox]
     if {[$inst getOrient] ne $orient} {
-      fault "$name is [$inst getOrient], not $orient"
+      fault macros "$name is [$inst getOrient], not $orient"
     }
     # Flush means closer than one row to the edge, since the macros sit on
     # the M4 track grid in y.
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     if {$edge eq "north" && ([$box yMax] > [$core yMax] || [$core yMax] - [$box yMax] >= $row_height)} {
-      fault "$name is not flush with the north core edge"
+      fault macros "$name is not flush with the north core edge"
     }
     if {$edge eq "south" && ([$box yMin] < [$core yMin] || [$box yMin] - [$core yMin] >= $row_height)} {
-      fault "$name is not flush with the south core edge"
+      fault macros "$name is not flush with the south core edge"
     }
     if {$name in {T0 S0}} {
       set previous -1
     }
     if {[$box xMin] <= $previous} {
-      fault "$name is out of row order"
+      fault macros "$name is out of row order"
     }
     set previous [$box xMin]
   }
   foreach {west east} {T0 T2 T1 T3} {
     set gap [um [expr {[[[dict get $macros $east] getBBox] xMin] - [[[dict get $macros $west] getBBox] xMax]}]]
     if {$gap < 12.0} {
-      fault [format "channel %s-%s is %.2f um, under 12" $west $east $gap]
+      fault macros [format "channel %s-%s is %.2f um, under 12" $west $east $gap]
     }
   }
   # Back to back means apart by less than one site, which the site grid
@@ -196,7 +233,7 @@ if {[dict size $macros] != 8} {
   foreach {west east} {T2 T1 S0 S1 S2 S3} {
     set gap [expr {[[[dict get $macros $east] getBBox] xMin] - [[[dict get $macros $west] getBBox] xMax]}]
     if {$gap < 0 || $gap >= $site} {
-      fault "$west and $east do not stand back to back"
+      fault macros "$west and $east do not stand back to back"
     }
   }
 }
@@ -280,7 +317,7 @@ set domains [dict create clk 0 pclk 0]
 for {set chain 0} {$chain < 9} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL"} {
-    fault "no port scan_in\[$chain\]"
+    fault scan_chains "no port scan_in\[$chain\]"
     continue
   }
   set net [$port getNet]
@@ -297,7 +334,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
       break
     }
     if {[dict exists $on_chain [$next getName]]} {
-      fault "flop [$next getName] is on two chains"
+      fault scan_chains "flop [$next getName] is on two chains"
       break
     }
     dict set on_chain [$next getName] $chain
@@ -305,13 +342,13 @@ for {set chain 0} {$chain < 9} {incr chain} {
     if {$clock eq ""} {
       set clock $root
     } elseif {$root ne $clock} {
-      fault "chain $chain mixes clocks $clock and $root"
+      fault scan_chains "chain $chain mixes clocks $clock and $root"
     }
     incr length
     set net [[$next findITerm QN] getNet]
   }
   if {!$ended} {
-    fault "chain $chain does not reach scan_out\[$chain\]"
+    fault scan_chains "chain $chain does not reach scan_out\[$chain\]"
   }
   if {[dict exists $domains $clock]} {
     dict incr domains $clock
@@ -319,11 +356,11 @@ for {set chain 0} {$chain < 9} {incr chain} {
   puts [format "chain %d  clock %-5s flops %5d" $chain $clock $length]
 }
 if {[dict get $domains clk] != 8 || [dict get $domains pclk] != 1} {
-  fault "chains by clock: $domains, not 8 on clk and 1 on pclk"
+  fault scan_chains "chains by clock: $domains, not 8 on clk and 1 on pclk"
 }
 set unchained [expr {[llength $flops] - [dict size $on_chain]}]
 if {$unchained != 0} {
-  fault "$unchained flops are on no chain"
+  fault scan_chains "$unchained flops are on no chain"
 }
 
 # --------------------------------------------------------------------
@@ -333,17 +370,13 @@ if {$unchained != 0} {
 set config [read [open $::env(FEQ_FLOW_CONFIG)]]
 foreach {key wanted} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
   if {![regexp -line "^export\\s+$key\\s*\\??=\\s*(\\S+)" $config -> value] || $value ne $wanted} {
-    fault "flow setting $key is not $wanted"
+    fault routing_layers "flow setting $key is not $wanted"
   }
 }
 
 }
 
-if {[llength $faults] > 0} {
-  puts "FLOORPLAN CHECK FAIL"
-  foreach text $faults {
-    puts "  $text"
-  }
-  exit 1
+if {$::env(FEQ_STAGE) eq "floorplan"} {
+  finish utilization
 }
-puts "FLOORPLAN CHECK PASS"
+finish {keepout pin_sides macros scan_chains routing_layers}

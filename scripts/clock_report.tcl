@@ -6,18 +6,38 @@
 # typical or fast). FEQ_PARASITICS is a SPEF file, "extract" to extract
 # one into FEQ_WORK, or "placement" for an estimate on a placed database.
 
-set faults {}
-proc fault {text} {
+# Clock tree budget of clk and pclk, in ps
+set insertion_limit 445.0
+set skew_limit      178.0
+
+set faults  {}
+set results {}
+proc fault {key text} {
   global faults
-  lappend faults $text
+  lappend faults [list $key $text]
+}
+
+# A figure over its limit is a fault of its key. Every figure is printed
+# as a result line, which the summary of make signoff reads.
+proc budget {key value limit scope text} {
+  global results
+  set verdict [expr {$value > $limit ? "fail" : "pass"}]
+  lappend results [format "result  %-16s %-10s %-10s %-5s %s" $key \
+    [format %.1fps $value] [format <=%.0fps $limit] $verdict $scope]
+  if {$verdict eq "fail"} {
+    fault $key [format "%s %s %.1f ps is over %.0f ps" $scope $text $value $limit]
+  }
 }
 
 proc finish {} {
-  global faults corner
+  global faults results corner
+  foreach line $results {
+    puts $line
+  }
   if {[llength $faults] > 0} {
     puts "CLOCK REPORT FAIL ($corner)"
-    foreach text $faults {
-      puts "  $text"
+    foreach item $faults {
+      puts [format "  %-16s %s" {*}$item]
     }
     exit 1
   }
@@ -28,15 +48,18 @@ proc finish {} {
 set corner [expr {[info exists ::env(FEQ_CORNER)] ? $::env(FEQ_CORNER) : ""}]
 foreach name {FEQ_ODB FEQ_CORNER FEQ_PARASITICS FEQ_WORK FEQ_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fault "$name is not set"
+    fault input "$name is not set"
   }
 }
+if {[llength $faults] == 0 && $corner ni {slow typical fast}} {
+  fault input "corner '$corner' is not slow, typical or fast"
+}
 if {[llength $faults] == 0 && ![file exists $::env(FEQ_ODB)]} {
-  fault "no database at $::env(FEQ_ODB)"
+  fault input "no database at $::env(FEQ_ODB)"
 }
 if {[llength $faults] == 0 && $::env(FEQ_PARASITICS) ni {extract placement} &&
     ![file exists $::env(FEQ_PARASITICS)]} {
-  fault "no SPEF at $::env(FEQ_PARASITICS)"
+  fault input "no SPEF at $::env(FEQ_PARASITICS)"
 }
 if {[llength $faults] > 0} {
   finish
@@ -56,7 +79,7 @@ foreach vt {RVT LVT SLVT} {
   foreach {group release} {AO 211120 OA 211120 INVBUF 220122 SIMPLE 211120 SEQ 220123} {
     set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib*]
     if {[llength $found] != 1} {
-      fault "found [llength $found] $group $vt $process libraries, not 1"
+      fault input "found [llength $found] $group $vt $process libraries, not 1"
     }
     lappend libraries {*}$found
   }
@@ -112,7 +135,7 @@ foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
-    fault "$name is reached by [llength $clocks] clocks"
+    fault clock_tree "$name is reached by [llength $clocks] clocks"
     continue
   }
   set clock [get_name [lindex $clocks 0]]
@@ -120,7 +143,7 @@ foreach pin [all_registers -clock_pins] {
   set late  [get_property $pin arrival_max_rise]
   if {![string is double -strict $early] || ![string is double -strict $late] ||
       abs($late) > 1e9} {
-    fault "$name has no clock arrival"
+    fault clock_tree "$name has no clock arrival"
     continue
   }
   dict set arrivals $clock $name [expr {($early + $late) / 2.0}]
@@ -129,7 +152,7 @@ foreach pin [all_registers -clock_pins] {
 
 foreach clock {clk pclk} {
   if {![dict exists $arrivals $clock]} {
-    fault "clock $clock reaches no register"
+    fault clock_tree "clock $clock reaches no register"
   }
 }
 if {[llength $faults] > 0} {
@@ -227,6 +250,11 @@ foreach clock [lsort [dict keys $arrivals]] {
   lassign [spread [dict values $all]] count low mean high skew around
   lappend lines [format "%-8s %-5s %-10s %6d %9.1f %9.1f %9.1f %9.1f %12.1f %9.1f" \
     $corner $clock registers $count $low $mean $high $skew $around $worst_slew]
+
+  # Budget
+  budget clock_insertion $mean $insertion_limit $corner/$clock "mean insertion delay"
+  budget clock_skew $skew $skew_limit $corner/$clock "skew"
+
   if {[dict exists $port_pins $clock]} {
     set values [lmap name [dict keys [dict get $port_pins $clock]] {dict get $all $name}]
     set port_slews [lmap name [dict keys [dict get $port_pins $clock]] {dict get $slews $clock $name}]
@@ -235,10 +263,10 @@ foreach clock [lsort [dict keys $arrivals]] {
       $corner $clock port_regs $count $low $port_mean $high $skew \
       [expr {max($high - $mean, $mean - $low)}] [tcl::mathfunc::max {*}$port_slews]]
   } else {
-    fault "clock $clock has no port registers"
+    fault clock_tree "clock $clock has no port registers"
   }
-  if {$limit ne "" && $worst_slew > $limit} {
-    fault [format "clock %s pin slew %.1f ps is over the SDC limit of %s ps" $clock $worst_slew $limit]
+  if {$limit ne ""} {
+    budget clock_slew $worst_slew $limit $corner/$clock "clock pin slew"
   }
 }
 set report [open $::env(FEQ_WORK)/clocks_$corner.txt w]
