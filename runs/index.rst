@@ -19,8 +19,12 @@ uncertainty, ideal clocks before the tree. Hold is before any hold repair.
    2     Detailed placement              70f5510       -21       n/a     not run      n/a       n/a    n/a        ``trial_placement.rst``
    3     Detailed placement              f30c107       +3.75     0       -498 (TNS)   n/a       n/a    9,195 *    ``trial_placement.rst``
    4     GDS, sign-off layout checks     0f26e18       +8.2      0       +8.4 (FF)    0         0      11,129     ``first_route.rst``
+   5     GDS, whole sign-off             406b3b3       +9.7      0       +10.4 (FF)   0         0      11,275     ``frozen_route.rst``
+   6     GDS, whole sign-off             406b3b3       +12.6     0       +10.9 (FF)   0         0      11,235     ``frozen_route.rst``
    ====  ==============================  ============  ========  ======  ===========  ========  =====  =========  ==========================
 
 \* Standard-cell area of the synthesized netlist, before scan swap, repair and
-taps. Run 4 gives the standard-cell area of the routed layout, and its
-slacks come from ``signoff`` with extracted parasitics.
+taps. Runs 4 to 6 give the standard-cell area of the routed layout, and
+their slacks come from ``signoff`` with extracted parasitics. Runs 5 and 6
+are the frozen RTL on the frozen outline, run 5 with the synthesis script
+of 0f15437 and run 6 with that of f7f15a3.

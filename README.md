@@ -8,68 +8,73 @@ pilots, and sends 5-bit max-log LLRs for BPSK to 1024-QAM to the LDPC decoder.
 The datapath runs at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C, and the APB
 slave at 100 MHz.
 
-![Routed layout](runs/first_route.png)
+![Routed layout](runs/frozen_route.png)
 
-The picture is the first routed layout (run 4 of `runs/index.rst`): table
-macros along the north edge, symbol buffer macros along the south edge, the
-corner keep-out in the north-east, the M7 to M9 mesh over all.
+The picture is the routed layout of the frozen RTL (run 6 of
+`runs/index.rst`): table macros along the north edge, symbol buffer macros
+along the south edge, the corner keep-out in the north-east, the M7 to M9
+mesh over all.
 
-**Status: not signed off.** The RTL of 0f26e18 has been routed to GDS, and
-its layout passes setup and hold at SS and FF in both modes with extracted
-parasitics, routing, DRC, LVS, power and IR drop. The `clocks` and
-`electrical` checks fail on a few pins; the ECO for them (`make eco`) stopped
-in routing and wrote no database. Gatesim and equivalence have not been run
-on the layout.
+**Status: not signed off.** `make signoff FLOW_VARIANT=frozen` ran the whole `signoff run` in
+both modes and the own checks on the routed layout of the frozen RTL (run
+6). It ended `SIGNOFF OPEN` and `OWN OPEN`: 26 sign-off checks pass, and
+`clocks` (port-register spread), `electrical` (18 data pins at FF) and the
+partial-load power ratio are open in `signoff/pending`.
+
 **RTL freeze: commit 406b3b3.** From this commit on, an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
-commit. The outline was fixed from the frozen netlist (core 192.726 x
-154.170 um, die 197.046 x 158.490 um, 31,229.8 um2), and the frozen RTL is
-being rebuilt to GDS; the figures below are still from the earlier layout. Open items stand in `signoff/pending`.
+commit. The outline was fixed from the frozen scan netlist at 52% and
+1.25:1: core 192.726 x 154.170 um, die 197.046 x 158.490 um (31,229.8 um2).
 
 ## Targets and results
 
-Each figure comes from the run named in the last column. Bench, coverage and
-mutant figures are from `signoff run --only lock,design,bench,coverage,mutants`
-on commit 406b3b3; layout figures from the routed layout of 0f26e18
-(`runs/first_route.rst`).
+The figures come from `make signoff FLOW_VARIANT=frozen` on run 6 (RTL 406b3b3, flow of
+f7f15a3, checks of b544ace), recorded in `runs/frozen_route.rst` and `runs/signoff.csv`.
+The block is flat, so its flat timing is the level's own timing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 512 cycles a symbol | 512 | bench `workload`, `signoff --only bench` |
+| Throughput | 512 cycles a symbol | 512 | bench `workload` |
 | Latency, last input to last LLR of a symbol | 600 cycles | 566 | bench `workload`, every symbol |
 | Idle input cycles between bursts | 4 | 0 | bench `workload` |
-| Setup at SS, after placement, ideal clocks | 0 ps | +3.75 ps, TNS 0 | `runs/trial_placement.rst` |
-| Setup at SS, routed, 5% OCV, func | 0 ps | +8.2 ps | `runs/first_route.rst` |
-| Hold at FF, routed, 5% OCV | 0 ps | +8.4 ps | `runs/first_route.rst` |
-| Clock pin slew at TT | 60 ps | 82.3 ps, missed on 20 pins | `runs/first_route.rst` |
-| Port registers around the mean clock arrival | 5% of the period | 91.5 ps spread at SS, missed | `runs/first_route.rst` |
-| Router markers, DRC, LVS | 0 | 0, DRC passed (64 of 320 windows), LVS passed | `runs/first_route.rst` |
-| Outline | 1.25:1 at 52% | 1.250, 51.8% at floorplan (192.1 x 153.6 um core, 31,021 um2 die) | `scripts/check_floorplan.tcl` |
-| Keep-out 18 x 18 um, no cells, no M1 to M4 | clean | clean on the routed layout | `scripts/check_cells.tcl` |
-| Signal routing to M7, M8 and M9 power | as stated | M2 to M7 used (281 um on M7) | `runs/first_route.rst` |
-| Static IR drop per rail, 3 mW a SRAM | 3% | 1.56% (estimate, supplies at the M9 pins) | `runs/first_route.rst` |
-| SLVT share of cells | 35% | 21.5% routed | `scripts/check_cells.tcl` |
-| Flops behind clock gates | 90% | 95.7% routed | `scripts/check_cells.tcl` |
-| Idle power over full load | 15% | 3.9% (estimate, synthesized netlist of 406b3b3) | `runs/power_estimate.rst` |
-| Partial-load power over full load | 65% | 69.3%, missed (estimate, same netlist) | `runs/power_estimate.rst` |
-| Cells | about 50,000 planned | 72,057 synthesized at 0f26e18 (corrected plan: about 72,000) | `runs/first_synthesis.rst`, `signoff --only size` |
-| RTL line and branch coverage | 90% | passed | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | passed | `signoff --only mutants` |
+| Setup at SS, 5% OCV, func | 0 ps | +12.6 ps | `signoff` slack |
+| Hold at FF, 5% OCV, func and shift | 0 ps | +10.9 ps | `signoff` slack |
+| Setup at SS, shift | 0 ps | +622 ps | `signoff` slack |
+| Clock pin slew at TT | 60 ps | 48.3 ps | `signoff` clocks |
+| Port registers around the mean clock arrival | 44.45 ps (5%) | 87.4 ps at SS, 45 of 261, **missed** | `signoff` clocks |
+| Data slew | 320 ps | 326.2 ps at FF on 18 pins, **missed** | `signoff` electrical |
+| Mean clock insertion, register skew at SS | 445 ps, 178 ps | 348.2 ps, 139.5 ps | `make check-clocks` |
+| DRC, LVS, router markers | clean | passed, 0 markers | `signoff` drc, lvs, routing |
+| Final netlist against the synthesized one and the RTL | equal | equiv and rtl passed | `signoff` equiv, rtl |
+| Bench on synthesized and final netlists | pass | 24 of 24 runs | `signoff` gatesim |
+| Crossings | listed schemes | 8 of 8 | `signoff` crossings |
+| Outline | 1.25:1 at 52% | 192.726 x 154.170 um core, 51.6% at the floorplan | `make check-cells` |
+| Keep-out 18 x 18 um, no cells, no M1 to M4 | clean | clean | `make check-cells` |
+| Signal routing to M7, M8 and M9 power | as stated | M2 to M7 | `signoff` routing |
+| Static IR drop per rail, 3 mW a SRAM | 3% | 1.69% VDD, 1.08% VSS | `signoff` ir |
+| SLVT share of cells | 35% | 22.4% | `make check-cells` |
+| Flops behind clock gates | 90% | 95.8% | `make check-cells` |
+| Idle standard-cell power over full load | 15% | 7.8% (2.96 of 38.16 mW) | `make check-power` |
+| Partial-load standard-cell power over full load | 65% | 72.6% (27.69 of 38.16 mW), **missed** | `make check-power` |
+| Total power, workload, TT | | 87.5 mW (49.3 mW SRAM, an estimate) | `signoff` power |
+| Cells | about 50,000 planned, corrected to about 72,000 | 72,038 synthesized, 87,614 placed | `signoff` size, placement |
+| RTL line and branch coverage | 90% | 98.1% lines, 96.4% branches | `signoff` coverage |
+| Mutants caught | 85%, 70% of control | 86.7%, 90% | `signoff` mutants |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface (ports, registers, transfers), design review |
+| `doc/` | Specification, interface (ports, registers, transfers), design review, integration notes |
 | `model/` | Bit-exact reference model and the vector generator |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Self-checking top-level testbench |
 | `tests/` | Model unit tests, generated vectors (`tests/cases/`), deliberate-damage inputs (`tests/faults/`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | OpenROAD-flow-scripts configuration and hooks |
+| `flow/` | OpenROAD-flow-scripts configuration and hooks, hand-off views |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
-| `runs/` | Run table, run records and layout pictures |
+| `runs/` | Run table, run records, sign-off figures and layout pictures |
 
 ## Tools
 
@@ -86,22 +91,42 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
 
 - `make model`: unit tests of the reference model.
 - `make signoff-function`: `signoff run signoff/feq.toml --only
-  lock,design,bench,coverage,mutants`.
+  lock,design,bench,coverage,mutants`, which includes 90% line and branch
+  coverage over all bench runs.
 - `make check-floorplan` and `make check-floorplan-fault`: the flow through
   placement (about 20 minutes), the floorplan and scan check on it, and the
   same check on a deliberately damaged copy, which must fail.
 - `make early-global`: `signoff run --early` on the placed database.
 
-The whole flow to a placed database is `make place` (about 20 minutes on 8
-threads). Vectors are regenerated by `make vectors`.
+## Building and signing off
+
+- `make signoff` builds the layout from a clean checkout (about 2 hours on 8
+  threads, 27 GB in detailed routing), runs `signoff run signoff/feq.toml
+  --record` (about 20 minutes), then the own checks: cells (SLVT share,
+  gated flops, utilization, outline, keep-out), clocks (mean insertion and
+  skew at each corner), scan shift, four-state reset, the placed floorplan,
+  and standard-cell power of the routed netlist (`make check-power`). It
+  ends with `OWN PASS`, `OWN OPEN` or `OWN FAIL` against `signoff/pending`.
+  `make own-faults` shows each own check failing on a damaged input.
+- `make views` writes the hand-off views into `build/views`: GDS, LEF,
+  netlist, SDC, SPEF and Liberty at SS and FF (`doc/integration.rst`). On
+  run 6 it wrote all eight views, and its check found all 353 ports in each.
+- `FLOW_VARIANT=NAME` keeps a second layout beside the main one.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure. Open at this commit:
-the clock slew and port-register spread, a few data slews, gatesim and
-equivalence on the layout, the partial-load power
-ratio (69.3% against 65%, an estimate), the hand-off views (LEF, Liberty),
-the RTL freeze and a whole `signoff run` from `make signoff`.
+Each miss stands in `signoff/pending` with its figure and cause.
+Open at this commit:
+
+- `clocks`: stream pin registers along the west and north-west edges see
+  the clock up to 87.4 ps from the mean arrival at SS, against 44.45 ps.
+  Their leaves hang 77 to 85 um of wire from the parent buffer. A
+  routed-database ECO that buffers those feeds is the planned fix.
+- `electrical`: 18 input pins of the output queue reach 326.2 ps of slew at
+  FF, against 320 ps.
+- Partial-load power is 72.6% of full load, against 65%. The clock tree and
+  the equalizer lanes do the same work at every load, so the fix needs an
+  RTL change, which the freeze allows with this report as its reason.
 
 ## Known weaknesses of the tests
 
@@ -110,8 +135,12 @@ the RTL freeze and a whole `signoff run` from `make signoff`.
   queue's ready sum (`rtl/feq_input_fifo.sv`, which may be equivalent), a bank
   ready bit of the pilot constants, the low bit of the slope reciprocal in
   the estimator, the divider's end count and the CORDIC load of the other
-  engine (`signoff run --only mutants` on 406b3b3).
+  engine (`signoff` mutants in run 6).
 - The scan shift check tests each chain's length and inversion, not which
   flops are on it.
-- The power figures rest on the synthesized netlist without parasitics and
-  on a typical-only SRAM view, so they are estimates.
+- The bench does not check LLR beats before the first release of `rst_n`,
+  which the specification leaves without data.
+- The power figures use zero-delay activity, so glitch power is not
+  counted, and the SRAM figures come from a typical-only view.
+- `signoff rtl` rests 133 of its 26,736 compare points on random cycles
+  rather than a proof.
