@@ -5,8 +5,8 @@
 kind  = "block"
 kit   = "asap7"
 
-# Ceiling at twice the planned size of about 50,000 cells
-cells = 100000
+# Ceiling at twice the corrected planned size of about 72,000 cells
+cells = 144000
 
 [limits]
 ir_drop_pct = 3
@@ -111,3 +111,14 @@ max    = 600
 [[goal]]
 figure = "bench_burst_gap_cycles"
 max    = 4
+
+# ------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# Die of 197.046 x 158.490 um around a 1.25:1 core at 52% starting
+# utilization, derived from the frozen scan netlist
+[[goal]]
+figure = "die_area_um2"
+min    = 31229.0
+max    = 31231.0
