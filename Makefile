@@ -81,16 +81,24 @@ early: place
 	@test -f signoff/feq.toml || { echo "early: signoff/feq.toml is missing"; exit 1; }
 	signoff run signoff/feq.toml --early $(FLOW_RESULTS)/3_place.odb
 
-picture: place
-	PICTURE_DB=$(FLOW_RESULTS)/3_place.odb PICTURE_BOXES=$(FLOW_WORK)/3_place.boxes \
-	  openroad -no_init -exit flow/picture.tcl
-	$(PYTHON_EXE) flow/picture.py $(FLOW_WORK)/3_place.boxes build/feq_place.png
+# Floorplan pictures (runs/VARIANT_place.png, runs/VARIANT_route.png)
+PICTURE_WORK    ?= $(FLOW_WORK)/picture/$(FLOW_VARIANT)
+PICTURE_DIR     ?= runs
+PICTURE_THREADS := 2
 
-picture-final:
-	PICTURE_DB=$(FLOW_RESULTS)/6_final.odb PICTURE_BOXES=$(FLOW_WORK)/6_final.boxes \
-	  openroad -no_init -exit flow/picture.tcl
-	$(PYTHON_EXE) flow/picture.py $(FLOW_WORK)/6_final.boxes build/feq_final.png
-	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_RESULTS)/6_final.gds build/feq_layout.png
+picture: PICTURE_STAGE := 3_place
+picture: PICTURE_NAME  := place
+picture-final: PICTURE_STAGE := 6_final
+picture-final: PICTURE_NAME  := route
+
+picture: place
+
+picture picture-final:
+	mkdir -p $(PICTURE_WORK)
+	PICTURE_DB=$(FLOW_RESULTS)/$(PICTURE_STAGE).odb PICTURE_DUMP=$(PICTURE_WORK)/$(PICTURE_STAGE).dump \
+	  openroad -no_init -threads $(PICTURE_THREADS) -exit flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(PICTURE_WORK)/$(PICTURE_STAGE).dump \
+	  $(PICTURE_DIR)/$(FLOW_VARIANT)_$(PICTURE_NAME).png
 
 # --------------------------------------------------------------------
 # Hand-off views

@@ -1,38 +1,62 @@
 # ====================================================================
-# picture.tcl   Outline boxes of a placed database
+# picture.tcl   Instance, macro and pin boxes of a database
 # ====================================================================
 
 read_db $::env(PICTURE_DB)
 
 set block [ord::get_db_block]
-set boxes [open $::env(PICTURE_BOXES) w]
+set dump  [open $::env(PICTURE_DUMP) w]
 
-proc write_box {channel kind box} {
-  puts $channel "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+proc write_box {channel kind name box} {
+  puts $channel "$kind $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
-puts $boxes "dbu [$block getDbUnitsPerMicron]"
-write_box $boxes die [$block getDieArea]
+# --------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------
+
+puts $dump "dbu [$block getDbUnitsPerMicron]"
+write_box $dump die [$block getName] [$block getDieArea]
+
+# --------------------------------------------------------------------
+# Instances
+# --------------------------------------------------------------------
+
+# Fillers and well taps are left out, so the cells show their own density.
 foreach inst [$block getInsts] {
-  if {[$inst isPlaced]} {
-    write_box $boxes [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}] [$inst getBBox]
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set type [[$inst getMaster] getType]
+  if {$type eq "BLOCK"} {
+    write_box $dump macro [$inst getName] [$inst getBBox]
+  } elseif {[string match CORE* $type] && $type ni {CORE_SPACER CORE_WELLTAP}} {
+    write_box $dump cell [$inst getName] [$inst getBBox]
   }
 }
+
+# --------------------------------------------------------------------
+# Blockages and obstructions
+# --------------------------------------------------------------------
+
 foreach blockage [$block getBlockages] {
-  write_box $boxes blockage [$blockage getBBox]
+  write_box $dump blockage [expr {[$blockage isSoft] ? "soft" : "hard"}] [$blockage getBBox]
 }
+
 foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M4"} {
-    write_box $boxes keepout [$obstruction getBBox]
-  }
+  set box [$obstruction getBBox]
+  write_box $dump obstruction [[$box getTechLayer] getName] $box
 }
+
+# --------------------------------------------------------------------
+# Signal pins
+# --------------------------------------------------------------------
+
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] ne "NONE"} {
-    set box [$bterm getBBox]
-    set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set half [expr {[$block getDbUnitsPerMicron] / 2}]
-    puts $boxes "pin [expr {$center_x - $half}] [expr {$center_y - $half}] [expr {$center_x + $half}] [expr {$center_y + $half}]"
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    continue
   }
+  write_box $dump pin [$bterm getName] [$bterm getBBox]
 }
-close $boxes
+
+close $dump

@@ -77,5 +77,6 @@ retry that unroutes such a net and routes again was added to the script and
 has not been run. The lasting fix is to place and size the register gates by
 their fanout before the tree is built.
 
-The picture ``first_route.png`` was made from 6_final.gds by ``make
-picture-final`` (``flow/layout_picture.py``, KLayout).
+The picture ``first_route.png`` was made from 6_final.gds by the GDS
+renderer of that commit, which has since been replaced by ``make
+picture-final``.

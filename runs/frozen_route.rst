@@ -168,5 +168,5 @@ allows with this report as its reason.
 in about 3 minutes, and its check found all 353 ports in the LEF, both
 Liberty models and the netlist.
 
-The picture ``frozen_route.png`` was made from the GDS of run 6 by ``make
-picture-final FLOW_VARIANT=frozen``.
+The picture ``frozen_route.png`` was drawn from the routed database of run 6
+(``6_final.odb``) by ``make picture-final FLOW_VARIANT=frozen``.

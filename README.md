@@ -11,9 +11,11 @@ slave at 100 MHz.
 ![Routed layout](runs/frozen_route.png)
 
 The picture is the routed layout of the frozen RTL (run 6 of
-`runs/index.rst`): table macros along the north edge, symbol buffer macros
-along the south edge, the corner keep-out in the north-east, the M7 to M9
-mesh over all.
+`runs/index.rst`), drawn from its database by `make picture-final
+FLOW_VARIANT=frozen`: table macros T0 to T3 along the north edge, symbol
+buffer macros S0 to S3 along the south edge, standard cells coloured by unit,
+the keep-out in the north-east corner and the pins on their edges. The
+supply mesh is left out.
 
 **Status: not signed off.** `make signoff FLOW_VARIANT=frozen` ran the whole `signoff run` in
 both modes and the own checks on the routed layout of the frozen RTL (run
