@@ -295,7 +295,15 @@ check-scan-fault:
 	$(PYTHON_EXE) scripts/scan_shift.py --odb $(OWN_FAULT)/scan.odb --chains $(OWN_CHAINS) \
 	  --work $(OWN_FAULT)/scan --threads $(OWN_THREADS) > $(OWN_FAULT)/scan.txt; \
 	  status=$$?; cat $(OWN_FAULT)/scan.txt; \
-	  test $$status -ne 0 && grep -q "SCAN SHIFT FAIL: chains \[0, 1, 3\] do not shift" $(OWN_FAULT)/scan.txt
+	  test $$status -ne 0 && \
+	  grep -q "SCAN SHIFT FAIL: chains \[0, 1, 3\] do not shift, chains \[0, 1, 3\] differ" $(OWN_FAULT)/scan.txt
+	FEQ_ODB=$(OWN_ODB) FEQ_SCAN_CHAINS=$(OWN_CHAINS) FEQ_DAMAGED_ODB=$(OWN_FAULT)/scan_order.odb \
+	  $(OWN_OPENROAD) tests/faults/damage_scan_order.tcl
+	$(PYTHON_EXE) scripts/scan_shift.py --odb $(OWN_FAULT)/scan_order.odb --chains $(OWN_CHAINS) \
+	  --work $(OWN_FAULT)/scan_order --threads $(OWN_THREADS) > $(OWN_FAULT)/scan_order.txt; \
+	  status=$$?; cat $(OWN_FAULT)/scan_order.txt; \
+	  test $$status -ne 0 && grep -q "chain 5  length  *[0-9]*  pass" $(OWN_FAULT)/scan_order.txt && \
+	  grep -q "SCAN SHIFT FAIL: chains \[6\] do not shift, chains \[5, 6\] differ" $(OWN_FAULT)/scan_order.txt
 
 check-xprop-fault:
 	mkdir -p $(OWN_FAULT)

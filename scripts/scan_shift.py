@@ -154,7 +154,7 @@ def netlist_masters(netlist):
     return masters
 
 
-def write_models(netlist, path):
+def read_library(netlist):
     masters = netlist_masters(netlist)
     by_flavour = {}
     for master in masters:
@@ -167,6 +167,11 @@ def write_models(netlist, path):
     for flavour, names in by_flavour.items():
         for library in sorted(LIBERTY.glob(f"asap7sc7p5t_*_{FLAVOURS[flavour]}_TT_nldm_*.lib*")):
             found.update(liberty_cells(library, names - set(found)))
+    return masters, found
+
+
+def write_models(netlist, path, library=None):
+    masters, found = library or read_library(netlist)
 
     # Tap and end cells have no Liberty view and no pins.
     models = []
@@ -209,21 +214,149 @@ def write_netlist(odb, netlist, work):
 
 def read_chains(report):
     chains = {}
+    members = {}
+    chain = None
     pattern = re.compile(r"chain (\d+)\s+clock (\w+)\s+flops\s+(\d+)\s+inverting (yes|no)\s+first \S+\s+last \S+$")
     for number, line in enumerate(open(report), 1):
-        if line.startswith("  "):
+        if line.startswith("  ") and chain is not None and line.strip():
+            members[chain].append(plain_name(line.strip()))
             continue
         match = pattern.match(line.rstrip())
         if not match:
             raise Failure(f"{report}:{number}: cannot read '{line.rstrip()}'")
         chain, clock, length, inverting = match.groups()
-        chains[int(chain)] = (clock, int(length), inverting == "yes")
+        chain = int(chain)
+        chains[chain] = (clock, int(length), inverting == "yes")
+        members[chain] = []
     if sorted(chains) != list(range(9)):
         raise Failure(f"{report} lists chains {sorted(chains)}, not 0 to 8")
     for chain, (clock, length, inverting) in chains.items():
         if inverting != bool(length % 2):
             raise Failure(f"chain {chain} has {length} flops but inverting {inverting}")
-    return chains
+        if len(members[chain]) != length:
+            raise Failure(f"{report} names {len(members[chain])} flops of chain {chain}, not {length}")
+    return chains, members
+
+
+# The stitch record holds database names, in which brackets carry a
+# backslash, and the netlist holds escaped identifiers. Both are compared
+# without backslashes.
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+# --------------------------------------------------------------------
+# Chains traced through the netlist
+# --------------------------------------------------------------------
+
+def read_netlist(netlist):
+    instances = {}
+    text = Path(netlist).read_text()
+    for statement in text.split(";"):
+        statement = statement.strip()
+        if not statement or re.match(r"(module|input|output|inout|wire|endmodule)\b", statement):
+            continue
+        if statement.startswith("assign"):
+            raise Failure(f"{netlist} has an assign statement, which the trace cannot follow")
+        match = re.fullmatch(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)", statement, flags=re.S)
+        if not match:
+            raise Failure(f"{netlist}: cannot read '{statement[:80]}'")
+        master, name, body = match.groups()
+        pins = dict(re.findall(r"\.(\w+)\(\s*(\\\S+|[^\s()]*)\s*\)", body))
+        instances[plain_name(name)] = (master, pins)
+    return instances
+
+
+def is_buffer(cell):
+    if cell["state"] is not None or cell["gate"] is not None:
+        return False
+    inputs = [pin for pin, data in cell["pins"].items() if data["direction"] == "input"]
+    outputs = [pin for pin, data in cell["pins"].items() if data["direction"] == "output"]
+    if len(inputs) != 1 or len(outputs) != 1:
+        return False
+    function = re.sub(r"[\s()]", "", cell["pins"][outputs[0]]["function"] or "")
+    return function in {inputs[0], "!" + inputs[0]}
+
+
+def trace_chains(instances, cells):
+    # Port and hold buffers sit on scan nets, so the trace looks through
+    # every buffer and inverter.
+    buffers = {}
+    for name, cell in cells.items():
+        if is_buffer(cell):
+            pins = cell["pins"]
+            buffers[name] = tuple(next(pin for pin in pins if pins[pin]["direction"] == way)
+                                  for way in ["input", "output"])
+    loads = {}
+    for name, (master, pins) in instances.items():
+        if master in buffers:
+            entry, _ = buffers[master]
+            loads.setdefault(pins.get(entry), []).append((name, "buffer"))
+        elif master.startswith("SDFH") and pins.get("SI"):
+            loads.setdefault(pins["SI"], []).append((name, "flop"))
+
+    traced = {}
+    for chain in range(9):
+        end = f"scan_out[{chain}]"
+        net = f"scan_in[{chain}]"
+        flops = []
+        seen = set()
+        broken = None
+        while True:
+            stages = []
+            nets = [net]
+            visited = set()
+            while nets:
+                current = nets.pop()
+                if current in visited:
+                    continue
+                visited.add(current)
+                if current == end:
+                    stages.append(None)
+                for name, kind in loads.get(current, []):
+                    if kind == "flop":
+                        stages.append(name)
+                    else:
+                        master, pins = instances[name]
+                        nets.append(pins.get(buffers[master][1]))
+            if len(stages) != 1:
+                broken = f"net {net} reaches {len(stages)} scan stages, not 1"
+                break
+            if stages[0] is None:
+                break
+            if stages[0] in seen:
+                broken = f"flop {stages[0]} is reached twice"
+                break
+            flops.append(stages[0])
+            seen.add(stages[0])
+            net = instances[stages[0]][1].get("QN")
+        traced[chain] = (flops, broken)
+    return traced
+
+
+def compare_chains(traced, recorded):
+    differing = []
+    for chain in range(9):
+        flops, broken = traced[chain]
+        expected = recorded[chain]
+        if flops == expected and broken is None:
+            print(f"chain {chain}  order  pass  {len(flops)} flops as recorded")
+            continue
+        differing.append(chain)
+        position = next((index for index, (found, wanted) in enumerate(zip(flops, expected)) if found != wanted),
+                        min(len(flops), len(expected)))
+        found = flops[position] if position < len(flops) else "end"
+        wanted = expected[position] if position < len(expected) else "end"
+        if found in expected:
+            found += f" (recorded at {expected.index(found)})"
+        missing = len(set(expected) - set(flops))
+        extra = len(set(flops) - set(expected))
+        print(f"chain {chain}  order  fail  {len(flops)} flops traced, {len(expected)} recorded, "
+              f"{missing} missing, {extra} not recorded")
+        print(f"  first difference at position {position}: {found} traced, {wanted} recorded")
+        if broken:
+            print(f"  trace stops after {len(flops)} flops: {broken}")
+    return differing
 
 
 # --------------------------------------------------------------------
@@ -258,10 +391,14 @@ def main():
             if not path.is_file():
                 raise Failure(f"{path} is missing")
 
-        chains = read_chains(args.chains)
-        count = write_models(netlist, work / "cells.v")
+        chains, recorded = read_chains(args.chains)
+        library = read_library(netlist)
+        count = write_models(netlist, work / "cells.v", library)
         write_macro_model(work / "fakeram_256x64.v")
         print(f"{count} cell models from Liberty")
+
+        # Order
+        differing = compare_chains(trace_chains(read_netlist(netlist), library[1]), recorded)
 
         # Pattern long enough that a chain one flop shorter cannot match
         # by chance.
@@ -298,12 +435,19 @@ def main():
             if match and match.group(3) == "pass":
                 passed.add(int(match.group(1)))
         missed = sorted(set(range(9)) - passed)
-        if run.returncode != 0 or missed or "scan shift done" not in results:
-            raise Failure(f"chains {missed} do not shift" if missed else "simulation ended early")
+        faults = []
+        if missed:
+            faults.append(f"chains {missed} do not shift")
+        elif run.returncode != 0 or "scan shift done" not in results:
+            faults.append("simulation ended early")
+        if differing:
+            faults.append(f"chains {differing} differ from the stitch record")
+        if faults:
+            raise Failure(", ".join(faults))
     except Failure as failure:
         print(f"SCAN SHIFT FAIL: {failure}")
         sys.exit(1)
-    print("SCAN SHIFT PASS: 9 chains shift with their lengths and inversion")
+    print("SCAN SHIFT PASS: 9 chains shift with their recorded flops, order, lengths and inversion")
 
 
 if __name__ == "__main__":

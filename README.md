@@ -138,8 +138,6 @@ Open at this commit:
   ready bit of the pilot constants, the low bit of the slope reciprocal in
   the estimator, the divider's end count and the CORDIC load of the other
   engine (`signoff` mutants in run 6).
-- The scan shift check tests each chain's length and inversion, not which
-  flops are on it.
 - The bench does not check LLR beats before the first release of `rst_n`,
   which the specification leaves without data.
 - The power figures use zero-delay activity, so glitch power is not
