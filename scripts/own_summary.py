@@ -84,12 +84,24 @@ def scan(lines):
     verdicts = [line for line in lines if re.match(r"SCAN SHIFT (PASS|FAIL)", line)]
     chains = [re.match(r"chain (\d+) +length +(\d+) +(\w+)", line) for line in lines]
     chains = [match for match in chains if match]
-    if len(verdicts) != 1 or len(chains) != 9:
-        raise Unparsed(f"{len(verdicts)} verdict lines and {len(chains)} chain results, not 1 and 9")
+    orders = [re.match(r"chain (\d+) +order +(\w+)", line) for line in lines]
+    orders = [match for match in orders if match]
+    if len(verdicts) != 1 or len(chains) != 9 or len(orders) != 9:
+        raise Unparsed(f"{len(verdicts)} verdict lines, {len(chains)} shift and {len(orders)} order results,"
+                       " not 1, 9 and 9")
     shifted = sum(match.group(3) == "pass" for match in chains)
-    passed = verdicts[0].startswith("SCAN SHIFT PASS") and shifted == 9
-    return ([("scan_shift", f"{shifted}/9", "9/9", "pass" if passed else "fail", "chains that shift")],
-            set() if passed else {"scan_shift"}, passed)
+    ordered = sum(match.group(2) == "pass" for match in orders)
+    passed = verdicts[0].startswith("SCAN SHIFT PASS") and shifted == 9 and ordered == 9
+    failing = set()
+    if shifted != 9 or not passed:
+        failing.add("scan_shift")
+    if ordered != 9:
+        failing.add("scan_order")
+    return ([("scan_shift", f"{shifted}/9", "9/9", "fail" if "scan_shift" in failing else "pass",
+              "chains that shift"),
+             ("scan_order", f"{ordered}/9", "9/9", "fail" if "scan_order" in failing else "pass",
+              "chains whose flops and order match the stitch record")],
+            failing, passed)
 
 
 def xprop(lines):
