@@ -11,16 +11,19 @@ proc fail {message} {
 # Inputs
 # --------------------------------------------------------------------
 
-foreach name {POWER_NETLIST POWER_LIBS POWER_SDC POWER_FULL_VCD POWER_PARTIAL_VCD POWER_IDLE_VCD
-              POWER_REPORT POWER_SUMMARY} {
+foreach name {POWER_NETLIST POWER_LIBS POWER_SDC POWER_FULL_VCD POWER_PARTIAL_VCD POWER_MIXED_VCD
+              POWER_IDLE_VCD POWER_REPORT POWER_SUMMARY POWER_DOMAINS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
 
-set workloads {full partial idle}
+# Partial load is judged on the burst with every data subcarrier at 4
+# bits. The mixed burst (loads 1 to 4) must meet the same limit.
+set workloads {full partial mixed idle}
 set vcd(full)    $::env(POWER_FULL_VCD)
 set vcd(partial) $::env(POWER_PARTIAL_VCD)
+set vcd(mixed)   $::env(POWER_MIXED_VCD)
 set vcd(idle)    $::env(POWER_IDLE_VCD)
 
 set spef ""
@@ -171,6 +174,173 @@ if {$flat} {
   }
 }
 
+# --------------------------------------------------------------------
+# Clock gate domains
+# --------------------------------------------------------------------
+
+# Every clock tree buffer and clock gate is charged to the gate above it,
+# or to its clock port when no gate lies between. Buffers and inverters
+# on the way up are passed through.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $gates] == 0} {
+  fail "found no ICG cells"
+}
+set clock_cells $gates
+set tree_unit "(clock tree)"
+if {$flat && [info exists members($tree_unit)]} {
+  set clock_cells [concat $members($tree_unit) $gates]
+}
+foreach cell $clock_cells {
+  set is_clock_cell([get_full_name $cell]) 1
+}
+
+proc cell_pins {cell direction} {
+  set found {}
+  set iterator [$cell pin_iterator]
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {![$pin is_pwr_gnd] && [get_property $pin direction] eq $direction} {
+      lappend found $pin
+    }
+  }
+  $iterator finish
+  return $found
+}
+
+proc clock_input {cell} {
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    set pin [$cell find_pin CLK]
+    if {$pin eq "NULL" || $pin eq ""} {
+      fail "gate [get_full_name $cell] has no CLK pin"
+    }
+    return $pin
+  }
+  set inputs [cell_pins $cell input]
+  if {[llength $inputs] != 1} {
+    fail "clock cell [get_full_name $cell] has [llength $inputs] inputs"
+  }
+  return [lindex $inputs 0]
+}
+
+proc driver_of {pin} {
+  set drivers {}
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_driver]} {
+      lappend drivers $other
+    }
+  }
+  $iterator finish
+  if {[llength $drivers] != 1} {
+    fail "clock pin [get_full_name $pin] has [llength $drivers] drivers"
+  }
+  return [lindex $drivers 0]
+}
+
+proc domain_above {cell} {
+  global domain_memo
+  set name [get_full_name $cell]
+  if {[info exists domain_memo($name)]} {
+    return $domain_memo($name)
+  }
+  set driver [driver_of [clock_input $cell]]
+  if {[$driver is_top_level_port]} {
+    global root_pin
+    set domain [get_full_name $driver]
+    set root_pin($domain) $driver
+  } else {
+    set source [$driver instance]
+    set library_cell [$source liberty_cell]
+    if {[string match ICG* [get_property $source ref_name]]} {
+      set domain [get_full_name $source]
+    } elseif {$library_cell ne "NULL" && ([$library_cell is_buffer] || [$library_cell is_inverter])} {
+      set domain [domain_above $source]
+    } else {
+      fail "clock pin of $name is driven by [get_full_name $driver], neither a gate, a buffer nor a port"
+    }
+  }
+  set domain_memo($name) $domain
+  return $domain
+}
+
+# Registers and macros on each domain, counted from the loads of its nets
+proc count_sinks {domain pin} {
+  global is_clock_cell sinks first_sink
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_load] && [$other is_leaf]
+        && ![info exists is_clock_cell([get_full_name [$other instance]])]} {
+      incr sinks($domain)
+      if {![info exists first_sink($domain)]} {
+        set first_sink($domain) [get_full_name [$other instance]]
+      }
+    }
+  }
+  $iterator finish
+}
+
+foreach cell $clock_cells {
+  set name [get_full_name $cell]
+  set domain [domain_above $cell]
+  set parent($name) $domain
+  lappend hung($domain) $cell
+  set own [expr {[string match ICG* [get_property $cell ref_name]] ? $name : $domain}]
+  if {![info exists sinks($own)]} {
+    set sinks($own) 0
+  }
+  foreach output [cell_pins $cell output] {
+    count_sinks $own $output
+  }
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach root [array names root_pin] {
+  if {$root ni $clock_ports} {
+    fail "clock tree hangs on port $root, which carries no clock"
+  }
+  if {![info exists sinks($root)]} {
+    set sinks($root) 0
+  }
+  count_sinks $root $root_pin($root)
+}
+
+# The report sums each branch that hangs on a clock port: a unit gate
+# with every gate below it, or the register gates of one unit.
+proc branch_of {domain} {
+  global parent
+  if {![info exists parent($domain)]} {
+    return "$domain trunk"
+  }
+  while {[info exists parent($parent($domain))]} {
+    set domain $parent($domain)
+  }
+  set path [split [string map {\\ {}} $domain] /]
+  if {[lindex $path end] eq "u_icg"} {
+    # The output queue has a gate on each entry
+    regsub {g_entry\[\d+\]} [join [lrange $path 0 end-1] /] {g_entry[*]} gate
+    return "$gate (unit gate)"
+  }
+  set unit [lindex $path 0]
+  if {$unit in {u_front u_back} && [llength $path] > 2} {
+    set unit [join [lrange $path 0 1] /]
+  }
+  return "$unit (register gates)"
+}
+
+set domains [lsort [array names hung]]
+foreach domain [array names sinks] {
+  if {$domain ni $domains} {
+    lappend domains $domain
+  }
+}
+set domains [lsort $domains]
+
 proc hier_power {name} {
   global scene macros
   set power [lindex [sta::instance_power [get_cells $name] $scene] 3]
@@ -253,6 +423,21 @@ foreach workload $workloads {
   }
   set power($workload,macros) $macro_power
 
+  foreach domain $domains {
+    set buffers($workload,$domain) 0.0
+    set gate_cells($workload,$domain) 0.0
+    if {[info exists hung($domain)]} {
+      foreach cell $hung($domain) {
+        set cell_power [lindex [sta::instance_power $cell $scene] 3]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+          set gate_cells($workload,$domain) [expr {$gate_cells($workload,$domain) + $cell_power}]
+        } else {
+          set buffers($workload,$domain) [expr {$buffers($workload,$domain) + $cell_power}]
+        }
+      }
+    }
+  }
+
   # The rows must add up to the design total less the macros. The groups
   # of design_power are total, sequential, combinational, clock, macro and
   # pad, four figures each.
@@ -288,20 +473,81 @@ if {$spef eq ""} {
   lappend lines "Routed netlist with extracted parasitics, zero-delay activity (no glitches)"
 }
 lappend lines ""
-lappend lines [format "%-36s %8s %8s %8s %8s %8s" unit full partial idle part/full idle/full]
-foreach row $rows {
-  lappend lines [format "%-36s %s %s %s %s %s" $row \
-    [milliwatts $power(full,$row)] [milliwatts $power(partial,$row)] [milliwatts $power(idle,$row)] \
-    [ratio $power(partial,$row) $power(full,$row)] [ratio $power(idle,$row) $power(full,$row)]]
+lappend lines "Workloads: full (run workload, 1024-QAM), partial (run partial4, every data subcarrier"
+lappend lines "at 4 bits), mixed (run partial, loads 1 to 4), idle (run idle)"
+lappend lines ""
+
+proc power_values {values} {
+  set full [lindex $values 0]
+  set text ""
+  foreach value $values {
+    append text " [milliwatts $value]"
+  }
+  foreach value [lrange $values 1 end] {
+    append text " [ratio $value $full]"
+  }
+  return $text
 }
-lappend lines [format "%-36s %s %s %s %s %s" "total standard cells" \
-  [milliwatts $power(full,total)] [milliwatts $power(partial,total)] [milliwatts $power(idle,total)] \
-  [ratio $power(partial,total) $power(full,total)] [ratio $power(idle,total) $power(full,total)]]
-lappend lines [format "%-36s %s %s %s %s %s" "clock network (in total)" \
-  [milliwatts $power(full,clock)] [milliwatts $power(partial,clock)] [milliwatts $power(idle,clock)] \
-  [ratio $power(partial,clock) $power(full,clock)] [ratio $power(idle,clock) $power(full,clock)]]
-lappend lines [format "%-36s %s %s %s" "fakeram_256x64 (excluded)" \
-  [milliwatts $power(full,macros)] [milliwatts $power(partial,macros)] [milliwatts $power(idle,macros)]]
+
+lappend lines [format "%-40s %8s %8s %8s %8s %8s %8s %8s" unit full partial mixed idle part/full mix/full idle/full]
+set labels [dict create total "total standard cells" clock "clock network (in total)"]
+foreach row [concat $rows total clock] {
+  set label $row
+  if {[dict exists $labels $row]} {
+    set label [dict get $labels $row]
+  }
+  lappend lines "[format %-40s $label][power_values [lmap workload $workloads {set power($workload,$row)}]]"
+}
+lappend lines [format "%-40s %s %s %s %s" "fakeram_256x64 (excluded)" \
+  [milliwatts $power(full,macros)] [milliwatts $power(partial,macros)] \
+  [milliwatts $power(mixed,macros)] [milliwatts $power(idle,macros)]]
+lappend lines ""
+
+# Clock tree by branch
+foreach domain $domains {
+  set branch [branch_of $domain]
+  if {![info exists branch_gates($branch)]} {
+    set branch_gates($branch) 0
+    set branch_buffers($branch) 0
+    set branch_sinks($branch) 0
+    foreach workload $workloads {
+      set branch_power($workload,$branch) 0.0
+    }
+  }
+  if {[info exists hung($domain)]} {
+    foreach cell $hung($domain) {
+      if {[string match ICG* [get_property $cell ref_name]]} {
+        incr branch_gates($branch)
+      } else {
+        incr branch_buffers($branch)
+      }
+    }
+  }
+  incr branch_sinks($branch) $sinks($domain)
+  foreach workload $workloads {
+    set branch_power($workload,$branch) \
+      [expr {$branch_power($workload,$branch) + $buffers($workload,$domain) + $gate_cells($workload,$domain)}]
+  }
+}
+lappend lines "Clock tree buffers and gates by the gate that they hang below (mW). A gate cell"
+lappend lines "counts in the branch above it, so the trunk rows hold the gates on the clock port."
+lappend lines "Sinks are the clock pins of registers, macros and other cells on the branch."
+lappend lines ""
+lappend lines [format "%-48s %5s %7s %6s %8s %8s %8s %8s %8s %8s %8s" \
+  branch gates buffers sinks full partial mixed idle part/full mix/full idle/full]
+foreach workload $workloads {
+  set tree_total($workload) 0.0
+}
+foreach branch [lsort [array names branch_gates]] {
+  set values [lmap workload $workloads {set branch_power($workload,$branch)}]
+  foreach workload $workloads value $values {
+    set tree_total($workload) [expr {$tree_total($workload) + $value}]
+  }
+  lappend lines "[format "%-48s %5d %7d %6d" [string map {\\ {}} $branch] $branch_gates($branch) \
+    $branch_buffers($branch) $branch_sinks($branch)][power_values $values]"
+}
+lappend lines "[format "%-48s %5s %7s %6s" "clock tree and gates" "" "" ""][power_values \
+  [lmap workload $workloads {set tree_total($workload)}]]"
 lappend lines ""
 foreach workload $workloads {
   lappend lines [format "annotated pins %-8s %5.1f%% (%s)" $workload \
@@ -310,8 +556,10 @@ foreach workload $workloads {
 lappend lines "parasitics     $parasitics"
 
 set partial_ratio [expr {$power(partial,total) / $power(full,total)}]
+set mixed_ratio   [expr {$power(mixed,total) / $power(full,total)}]
 set idle_ratio    [expr {$power(idle,total) / $power(full,total)}]
 lappend lines [format "partial / full %5.1f%% (limit %.0f%%)" [expr {100.0 * $partial_ratio}] [expr {100.0 * $partial_limit}]]
+lappend lines [format "mixed / full   %5.1f%% (limit %.0f%%)" [expr {100.0 * $mixed_ratio}] [expr {100.0 * $partial_limit}]]
 lappend lines [format "idle / full    %5.1f%% (limit %.0f%%)" [expr {100.0 * $idle_ratio}] [expr {100.0 * $idle_limit}]]
 
 # Verdict
@@ -326,6 +574,9 @@ if {$spef ne "" && ([llength $loaded] > 0 || $partly > 0)} {
 }
 if {$partial_ratio > $partial_limit} {
   lappend misses "partial load is [format %.1f [expr {100.0 * $partial_ratio}]]% of full load"
+}
+if {$mixed_ratio > $partial_limit} {
+  lappend misses "mixed partial load is [format %.1f [expr {100.0 * $mixed_ratio}]]% of full load"
 }
 if {$idle_ratio > $idle_limit} {
   lappend misses "idle is [format %.1f [expr {100.0 * $idle_ratio}]]% of full load"
@@ -355,12 +606,47 @@ foreach workload $workloads {
   puts $summary [format "%-16s %s mW" "$workload clock" [string trim [milliwatts $power($workload,clock)]]]
 }
 puts $summary [format "%-16s %.1f%% (limit %.0f%%)" "partial / full" [expr {100.0 * $partial_ratio}] [expr {100.0 * $partial_limit}]]
+puts $summary [format "%-16s %.1f%% (limit %.0f%%)" "mixed / full" [expr {100.0 * $mixed_ratio}] [expr {100.0 * $partial_limit}]]
 puts $summary [format "%-16s %.1f%% (limit %.0f%%)" "idle / full" [expr {100.0 * $idle_ratio}] [expr {100.0 * $idle_limit}]]
 foreach workload $workloads {
   puts $summary [format "%-16s %s" "$workload pins" $pins($workload)]
 }
 puts $summary [format "%-16s %s" "verdict" $verdict]
 close $summary
+
+# Every domain on its own
+set detail [open $::env(POWER_DOMAINS) w]
+puts $detail "Clock tree buffers and gates by the domain that they hang below (mW)"
+puts $detail ""
+puts $detail [format "%-56s %-56s %7s %5s %6s %8s %8s %8s %8s %8s %8s %8s %8s  %s" domain above buffers gates sinks \
+  "buf full" "buf part" "buf mix" "buf idle" "gate full" "gate part" "gate mix" "gate idle" "first sink"]
+foreach domain $domains {
+  set above [expr {[info exists parent($domain)] ? $parent($domain) : "(clock port)"}]
+  set buffer_count 0
+  set gate_count 0
+  if {[info exists hung($domain)]} {
+    foreach cell $hung($domain) {
+      if {[string match ICG* [get_property $cell ref_name]]} {
+        incr gate_count
+      } else {
+        incr buffer_count
+      }
+    }
+  }
+  set text [format "%-56s %-56s %7d %5d %6d" [string map {\\ {}} $domain] [string map {\\ {}} $above] \
+    $buffer_count $gate_count $sinks($domain)]
+  foreach workload $workloads {
+    append text " [milliwatts $buffers($workload,$domain)]"
+  }
+  foreach workload $workloads {
+    append text " [milliwatts $gate_cells($workload,$domain)]"
+  }
+  if {[info exists first_sink($domain)]} {
+    append text "  [string map {\\ {}} $first_sink($domain)]"
+  }
+  puts $detail $text
+}
+close $detail
 
 if {[llength $misses] > 0} {
   exit 1

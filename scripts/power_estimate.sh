@@ -54,7 +54,7 @@ for lib in "${libs[@]}" "$ram_lib"; do
 done
 
 mkdir -p "$work"
-rm -f "$work/power.txt" "$work/power_by_unit.txt"
+rm -f "$work/power.txt" "$work/power_by_unit.txt" "$work/power_domains.txt"
 
 # Fillers, taps and decaps leave the routed netlist, every other cell stays
 if [ -n "$odb" ]; then
@@ -70,7 +70,7 @@ fi
 # Runs
 # --------------------------------------------------------------------
 
-tests=(workload partial idle)
+tests=(workload partial4 partial idle)
 
 figure() {
   awk -v name="$1" '$1 == "FIGURE" && $2 == name { value = $3 } END { if (value != "") print value }' "$2"
@@ -175,10 +175,12 @@ POWER_LIBS="${libs[*]} $ram_lib" \
 POWER_SDC=constraints/feq_func.sdc \
 POWER_SPEF=$spef \
 POWER_FULL_VCD=$activity/workload.vcd \
-POWER_PARTIAL_VCD=$activity/partial.vcd \
+POWER_PARTIAL_VCD=$activity/partial4.vcd \
+POWER_MIXED_VCD=$activity/partial.vcd \
 POWER_IDLE_VCD=$activity/idle.vcd \
 POWER_REPORT=$work/power_by_unit.txt \
 POWER_SUMMARY=$work/power.txt \
+POWER_DOMAINS=$work/power_domains.txt \
   sta -no_init -no_splash -threads "$threads" -exit scripts/power_by_unit.tcl > "$work/power.log" 2>&1 \
   || status=$?
 grep -v '^\[WARNING STA-1212\]' "$work/power.log" | grep -v '^Warning' || true

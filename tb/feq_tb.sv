@@ -344,7 +344,7 @@ module feq_tb;
     table_gaps      = 1'b0;
     reset_test      = 1'b0;
 
-    if (test_name == "workload" || test_name == "partial") begin
+    if (test_name == "workload" || test_name == "partial" || test_name == "partial4") begin
       case_name       = test_name;
       hold_figures    = 1'b1;
       hold_gap_figure = 1'b1;

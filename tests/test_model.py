@@ -195,6 +195,26 @@ def test_estimator_lower_half_only_and_none():
     assert estimate((0, 0), (0, 0), pilot_constants(load)) == (0, 0)
 
 
+def sum_at(angle):
+    for step in range(-64, 65):
+        turn = 2 * math.pi * (angle + step / 64) / TURN
+        x = int(round(2 ** 20 * math.cos(turn)))
+        y = int(round(2 ** 20 * math.sin(turn)))
+        if vectoring(x, y) == angle % TURN:
+            return x, y
+    raise AssertionError(f"no sum found at angle {angle}")
+
+
+# With R = 2048, delta * R / 2^16 has a tie wherever delta is 16 modulo 32
+@pytest.mark.parametrize("delta, slope", [(6000, 188), (-6000, -188), (5999, 187), (-5999, -187),
+                                          (6001, 188), (-17006, -531)])
+def test_estimator_slope_rounding(delta, slope):
+    constants = pilot_constants(pilot_table(16 + 32 * np.arange(32)))
+    theta_lo = 1000
+    _, s = estimate(sum_at(theta_lo), sum_at(theta_lo + delta), constants)
+    assert s == slope
+
+
 # ----------------------------------------------------------------------
 # Rotator
 # ----------------------------------------------------------------------
