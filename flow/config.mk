@@ -94,12 +94,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 20
 export FEQ_CLOCK_LEAF_SLEW    = 40
+export FEQ_PORT_SKEW_TARGET   = 25
+
+# Long tree wires get repeaters every 40 um, so that upper nets do not
+# reach far buffers with slow edges (runs/clock_tree.rst).
+export CTS_BUF_DISTANCE       = 40
 
 # Repair aims below Liberty's 320 ps slew limit, since routed wires slow
 # the edges that placement estimates (up to 335.5 ps at FF on the first
 # routed layout, runs/first_route.rst).
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 10
+export FEQ_MAX_FANOUT         = 64
+export PRE_RESIZE_TCL         = $(FEQ_FLOW)/resize.tcl
 
 # --------------------------------------------------------------------
 # Routing

@@ -4,6 +4,39 @@
 
 source /opt/signoff/sdc.tcl
 
+# Registers of clk on paths from data inputs or to outputs, by instance
+proc feq_port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk pclk scan_en test_mode}} {
+      lappend inputs $port
+    }
+  }
+  set registers [dict create]
+  foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] \
+                      [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+    if {[catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL"} {
+      continue
+    }
+    set inst [$db_pin getInst]
+    dict set registers [$inst getName] $inst
+  }
+  return $registers
+}
+
+# Register clock arrivals of clk in ps, by corner and instance
+proc feq_clock_arrivals {} {
+  set arrivals [dict create]
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {pin corners} [dict get $all clk] {
+    set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+    dict for {corner time} $corners {
+      dict set arrivals $corner $name [expr {1e12 * $time}]
+    }
+  }
+  return $arrivals
+}
+
 # Slacks per corner, clock latency and skew, the slowest register clock
 # pin and the cell count, written to REPORTS_DIR/NAME_summary.txt.
 proc feq_report_stage {name} {
@@ -50,6 +83,25 @@ proc feq_report_stage {name} {
         [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
         [tcl::mathfunc::max {*}$values]]
     }
+  }
+
+  # Port registers against the mean arrival of clk
+  set ports [feq_port_registers]
+  puts $report ""
+  puts $report [format "%-6s %10s %10s %10s  %s" corner "mean (ps)" "skew (ps)" "port (ps)" "worst port register"]
+  dict for {corner times} [feq_clock_arrivals] {
+    set values [dict values $times]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set worst 0.0
+    set worst_name ""
+    dict for {name inst} $ports {
+      if {[dict exists $times $name] && abs([dict get $times $name] - $mean) > $worst} {
+        set worst [expr {abs([dict get $times $name] - $mean)}]
+        set worst_name $name
+      }
+    }
+    puts $report [format "%-6s %10.1f %10.1f %10.1f  %s" $corner $mean \
+      [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $worst $worst_name]
   }
 
   set cells 0

@@ -6,3 +6,6 @@
 # kept on M4 and M5, the layers that its wires were estimated on.
 set_routing_layers -signal M2-M7
 set_routing_layers -clock M4-M5
+
+# The stage's SDC comes from the tree stage, so the repair limit is set again.
+source $::env(FEQ_FLOW)/resize.tcl

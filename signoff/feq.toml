@@ -20,6 +20,26 @@ gds   = "build/flow/results/asap7/feq/$variant/6_final.gds"
 name = "fakeram_256x64"
 
 # ------------------------------------------------------------------
+# Committed hand-off views, written by make views
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/feq.lef"
+built     = "build/views/feq.lef"
+
+[[rebuilt]]
+committed = "views/feq_SS.lib"
+built     = "build/views/feq_SS.lib"
+
+[[rebuilt]]
+committed = "views/feq_FF.lib"
+built     = "build/views/feq_FF.lib"
+
+[[rebuilt]]
+committed = "views/feq.sdc"
+built     = "build/views/feq.sdc"
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 
