@@ -1,84 +1,450 @@
 .. ====================================================================
-.. integration.rst   Notes for chip integration
+.. integration.rst   Mitchell-FEQ hard macro for chip integration
 .. ====================================================================
 
 ==============================
 Mitchell-FEQ integration notes
 ==============================
 
-1. Hand-off views
-=================
+``feq`` is the Mitchell-FEQ equalizer and soft demapper, delivered as one
+flat ASAP7 hard macro. Its datapath runs on ``clk`` at 889 ps and its APB
+slave on ``pclk`` at 10 ns. The figures below come from the routed layout
+of run 6 (frozen RTL 406b3b3, flow variant ``frozen``), its hand-off views
+and its ``make signoff`` run. That run is not signed off, and section 6
+lists what is still open.
 
-The block is delivered as a hard macro ``feq``. ``make views`` writes the
-views below into ``build/views`` from the routed database and fails when a
-view is missing or empty, or when the pins of the LEF, the Liberty models
-or the netlist differ from the ports of the database.
+1. Block
+========
+
+The macro is a rectangle of class BLOCK. All coordinates in this document
+are in um from the lower-left corner of the die, with the block placed in
+R0. The outline and contents are given below.
+
+.. table:: Outline
+
+   ===================  =======================================================
+   Item                 Value
+   ===================  =======================================================
+   Die                  197.046 x 158.490 um (31,229.8 um2)
+   Core                 192.726 x 154.170 um, from (2.160, 2.160) to
+                        (194.886, 156.330)
+   Origin               Lower-left die corner (``FOREIGN feq 0 0``, no ``ORIGIN``
+                        offset in the LEF)
+   Orientation          R0. The LEF has no ``SYMMETRY`` statement, and the pin
+                        edges and the keep-out corner below hold for R0 only
+   Standard cells       87,614 placed, 8,589 of them scan flip-flops
+   SRAM macros          Eight ``fakeram_256x64``, 16.72 x 42.00 um each
+   Signal routing       M2 to M7
+   Supply routing       M1 and M2 rails, straps on M5 to M9, pins on M9
+   ===================  =======================================================
+
+The eight SRAMs hold the two table banks (T0 to T3) along the north edge and
+the ping-pong symbol buffer (S0 to S3) along the south edge. Their places in
+the routed database are given below.
+
+.. table:: SRAM macros
+
+   ====  ========================================  ======  =====================  =====================
+   Name  Instance                                  Orient  Lower left             Upper right
+   ====  ========================================  ======  =====================  =====================
+   T0    ``u_front/u_tables/tbl_ram0/u_ram``       MY      (2.160, 114.288)       (18.880, 156.288)
+   T2    ``u_front/u_tables/tbl_ram2/u_ram``       R0      (35.910, 114.288)      (52.630, 156.288)
+   T1    ``u_front/u_tables/tbl_ram1/u_ram``       MY      (52.650, 114.288)      (69.370, 156.288)
+   T3    ``u_front/u_tables/tbl_ram3/u_ram``       R0      (86.400, 114.288)      (103.120, 156.288)
+   S0    ``u_back/u_sbuf/sbuf_ram0/u_ram``         R0      (82.134, 2.160)        (98.854, 44.160)
+   S1    ``u_back/u_sbuf/sbuf_ram1/u_ram``         MY      (98.874, 2.160)        (115.594, 44.160)
+   S2    ``u_back/u_sbuf/sbuf_ram2/u_ram``         R0      (132.624, 2.160)       (149.344, 44.160)
+   S3    ``u_back/u_sbuf/sbuf_ram3/u_ram``         MY      (149.364, 2.160)       (166.084, 44.160)
+   ====  ========================================  ======  =====================  =====================
+
+1.1 Keep-out for the process monitor
+------------------------------------
+
+The north-east corner of the die is kept free for the chip's process
+monitor. The block has no cells and no M1 to M4 shapes of any net there,
+as the table below sets out.
+
+.. table:: Keep-out
+
+   ===================  =======================================================
+   Item                 Value
+   ===================  =======================================================
+   Area                 18 x 18 um, from (179.046, 140.490) to (197.046, 158.490)
+   Cells                None. A hard placement blockage covers it, and the rows
+                        are cut back to its edge, so taps, endcaps and the M1
+                        and M2 rails stop there
+   M1 to M4             No shapes. Obstructions on M1 to M4 cover the whole
+                        square in the database and in the LEF
+   M5 to M9             VDD and VSS straps of the block cross it on M5 to M9,
+                        with their vias, and one VDD pin on M9 (x 179.360 to
+                        180.960) runs through it. No signal wire enters it
+   ===================  =======================================================
+
+A monitor placed in the keep-out overlaps those obstructions, so the chip
+flow must let the monitor's
+cells and wires through that obstruction, for example with a cut-out in the
+chip's copy of the abstract.
+
+1.2 Obstructions in the LEF
+---------------------------
+
+``write_abstract_lef`` keeps the block's own shapes as obstructions rather
+than covering whole layers. The table gives the share of the die that each
+layer's obstructions cover.
+
+.. table:: LEF obstructions
+
+   ======================  ==========
+   Layer                   Die area
+   ======================  ==========
+   M1                      93.6%
+   M2                      95.2%
+   M3                      76.3%
+   M4                      67.9%
+   M5                      17.1%
+   M6                      27.9%
+   M7                      13.8%
+   M8                      20.7%
+   M9                      21.3%
+   LVTN, LVTP              16.4%
+   RVTN, RVTP              13.9%
+   SLVTN, SLVTP            6.9%
+   ======================  ==========
+
+M8 and M9 hold only the supply mesh, and the layers above M4 leave gaps between the block's
+wires and straps, in which a chip router can pass over the block. The
+block's sign-off covered no chip wiring over it. Run 6 has 107,149 um of
+signal wire on M2, 142,132 um on M3, 77,328 um on M4, 13,218 um on M5,
+16,656 um on M6 and 56 um on M7.
+
+2. Pins
+=======
+
+Every signal pin sits on the die edge. Pins on the west and east edges are
+M4 shapes of 0.084 x 0.024 um, and pins on the north and south edges are M5
+shapes of 0.024 x 0.084 um, at a pitch of at least 0.096 um. The table
+gives each port's edge, layer and the span of its pin centres along the
+edge (y for west and east, x for north and south).
+
+.. table:: Signal pins
+
+   ===============  =====  ===  =====  =====  ================================
+   Port             Width  Dir  Edge   Layer  Span (um)
+   ===============  =====  ===  =====  =====  ================================
+   ``fft_tvalid``   1      in   west   M4     105.708
+   ``fft_tready``   1      out  west   M4     106.476
+   ``fft_tdata``    48     in   west   M4     101.196 to 113.100
+   ``fft_tlast``    1      in   west   M4     109.068
+   ``fft_tuser``    10     in   west   M4     103.020 to 109.548
+   ``tbl_tvalid``   1      in   north  M5     85.932
+   ``tbl_tready``   1      out  north  M5     85.452
+   ``tbl_tdata``    64     in   north  M5     32.268 to 35.820 (38 bits),
+                                              82.764 to 86.316 (26 bits)
+   ``tbl_tlast``    1      in   north  M5     83.820
+   ``tbl_tuser``    9      in   north  M5     83.148 to 86.124
+   ``llr_valid``    1      out  east   M4     111.852
+   ``llr_ready``    1      in   east   M4     111.948
+   ``llr_data``     100    out  east   M4     109.068 to 135.276
+   ``llr_last``     1      out  east   M4     118.956
+   ``llr_user``     5      out  east   M4     118.092 to 120.012
+   ``paddr``        12     in   south  M5     1.068 to 61.452
+   ``psel``         1      in   south  M5     57.324
+   ``penable``      1      in   south  M5     58.860
+   ``pwrite``       1      in   south  M5     55.596
+   ``pwdata``       32     in   south  M5     1.260 to 57.132
+   ``prdata``       32     out  south  M5     55.500 to 61.548
+   ``pready``       1      out  south  M5     57.420
+   ``pslverr``      1      out  south  M5     57.228
+   ``irq``          1      out  south  M5     58.668
+   ``clk``          1      in   south  M5     116.940
+   ``scan_en``      1      in   south  M5     117.036
+   ``pclk``         1      in   south  M5     122.316
+   ``presetn``      1      in   south  M5     130.092
+   ``test_mode``    1      in   south  M5     131.724
+   ``rst_n``        1      in   south  M5     132.588
+   ``scan_in``      9      in   south  M5     115.596 to 129.804
+   ``scan_out``     9      out  south  M5     115.788 to 126.732
+   ===============  =====  ===  =====  =====  ================================
+
+The table pins lie above the two channels of the table row, and the LLR pins
+end below the keep-out. The routed database, the LEF, both Liberty models
+and the netlist list the same 353 ports (351 signal pins and the two supply
+nets).
+
+2.1 Supply pins
+---------------
+
+VDD and VSS each have nine pins on M9, which are the vertical straps of the
+block's top mesh. They are listed below.
+
+.. table:: Supply pins
+
+   =====  =====  ====  ==========  ==========  =====================  =====================
+   Net    Layer  Pins  Width (um)  Pitch (um)  First pin, x (um)      Last pin, x (um)
+   =====  =====  ====  ==========  ==========  =====================  =====================
+   VDD    M9     9     1.600       21.6        6.560 to 8.160         179.360 to 180.960
+   VSS    M9     9     1.600       21.6        3.360 to 4.960         176.160 to 177.760
+   =====  =====  ====  ==========  ==========  =====================  =====================
+
+Every pin runs from y 2.151 to 156.339 um. Below them the block has M8
+straps of 1.6 um at a 21.6 um pitch, M7 at 10.8 um, and M5 and M6 at
+5.4 um, down to the M1 and M2 rails. The chip grid must connect to all 18
+pins, from the layer above through V9 or by M9 straps that continue them,
+because the block's IR drop was analysed with ideal supplies on all nine
+pins of each net.
+
+2.2 IR drop share
+-----------------
+
+Static IR drop must stay within 3% per rail, and the drops of the block's
+grid and the chip's grid add at the block's pins. The block's own worst
+drop in the sign-off of run 6 and the share left for the chip are given
+below.
+
+.. table:: Static IR drop, run 6
+
+   =====  ========================  ======  ============================
+   Rail   Block's own worst drop    Limit   Left for the chip grid
+   =====  ========================  ======  ============================
+   VDD    1.69% (11.8 mV)           3%      1.31% (9.2 mV)
+   VSS    1.08% (7.55 mV)           3%      1.92% (13.5 mV)
+   =====  ========================  ======  ============================
+
+The analysis ran at TT with a 0.70 V supply on the bench's workload
+(87.5 mW). Each SRAM drew 6.16 mW, which is the figure of its typical-only
+Liberty view on that workload and more than the 3 mW a macro that the
+specification takes. The drop is therefore an estimate. The chip's grid
+must keep its own drop at the M9 pins within the right-hand column under the
+same load.
+
+3. Clocks, resets and modes
+===========================
+
+The two clocks are asynchronous, and the chip needs no phase relation
+between them. Every flip-flop is clocked on the rising edge. Port budgets
+(section 4) count from the mean clock arrival at the block's registers, so
+that mean is the block's insertion delay as the chip's clock tree sees it.
+The clocks are given below with their periods in each mode.
+
+.. table:: Clocks
+
+   =====  ======  ======  =====  ===========  ==================  =====================
+   Clock  func    shift   Duty   Uncertainty  Driver assumed      Mean register arrival
+                                 setup, hold                      SS, TT, FF (run 6)
+   =====  ======  ======  =====  ===========  ==================  =====================
+   clk    889 ps  10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   348.2, 259.7, 212.0 ps
+   pclk   10 ns   10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   150.7, 110.0, 88.2 ps
+   =====  ======  ======  =====  ===========  ==================  =====================
+
+The duty cycle is that of the SDC's default waveform. The chip must keep
+the jitter of each clock at its pin within the uncertainty above.
+
+Both resets are active low and may be asserted asynchronously. Inside the
+block each is synchronized to its own clock on both edges by three
+flip-flops. What each reset does at the ports is given below.
+
+.. table:: Resets
+
+   ===========  ======  =======  ====================================================
+   Reset        Clock   Minimum  At the ports, when asserted alone
+                        low
+   ===========  ======  =======  ====================================================
+   ``rst_n``    clk     40 ns    ``fft_tready``, ``tbl_tready`` and ``llr_valid``
+                                 fall within 3 ``clk`` cycles of the falling edge
+                                 and open again within 3 cycles of the rising edge.
+                                 No beat is accepted or sent in between. An APB
+                                 access to a core register ends at once with
+                                 ``pslverr``, and does so for up to 4 ``pclk``
+                                 cycles after the release. Tables, symbols and LLRs
+                                 in flight are lost, and the input and the table
+                                 loader wait for the next ``first`` flag
+   ``presetn``  pclk    40 ns    The APB-side registers return to their reset
+                                 values, so ``irq`` falls. The datapath and the
+                                 streams run on with their configuration, and
+                                 events while ``presetn`` is low are lost
+   ===========  ======  =======  ====================================================
+
+When both resets are asserted, each side behaves as above and the block
+starts from the later release. At power-up the stream ports show the start
+values of their registers until the first ``clk`` edge with ``rst_n`` low.
+A beat in those cycles carries no data, so the FFT, the MAC and the LDPC
+decoder must ignore it or hold their own valid or ready low while in reset.
+
+The block has a mission mode and a scan shift mode, set by two ports as
+shown below.
+
+.. table:: Modes
+
+   =====  ===========  =============  ======  ======  =========================================
+   Mode   ``scan_en``  ``test_mode``  clk     pclk    Resets
+   =====  ===========  =============  ======  ======  =========================================
+   func   0            0              889 ps  10 ns   Synchronized, as above
+   shift  1            1              10 ns   10 ns   Synchronizers bypassed. ``rst_n`` and
+                                                      ``presetn`` reset their domains directly,
+                                                      and the stream ports close in the cycle
+                                                      in which ``rst_n`` falls
+   =====  ===========  =============  ======  ======  =========================================
+
+``scan_en`` opens every clock gate. The scan chains of run 6 are listed
+below. ASAP7 scan flip-flops have only an inverting output, so a chain of
+odd length inverts its data.
+
+.. table:: Scan chains, run 6
+
+   ==============  =====  ======  =========
+   Chains          Clock  Flops   Inverting
+   ==============  =====  ======  =========
+   0, 4            clk    1,062   no
+   1 to 3, 5 to 7  clk    1,063   yes
+   8               pclk   87      yes
+   ==============  =====  ======  =========
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The order of the flops
+is written with each layout and can change from one run to the next.
+
+4. Port budgets
+===============
+
+Every stream port is registered at the pin inside the block. The chip must
+meet the delays below on its side of each pin. For an input, the data must
+reach the pin no later than the maximum and no earlier than the minimum
+input delay after the clock edge at the reference pin. For an output, the
+chip's path from the pin to its capturing register may take up to the
+maximum output delay, setup included, and must meet hold against the
+minimum. The delays of each interface are listed below.
+
+.. table:: Port delays (ps)
+
+   ======================================  =====  ===========  ===========  ===========
+   Ports                                   Clock  func         shift        Edge
+                                                  max, min     max, min
+   ======================================  =====  ===========  ===========  ===========
+   ``fft_*`` in and out                    clk    400, 0       400, 0       west
+   ``tbl_*`` in and out                    clk    445, 0       445, 0       north
+   ``llr_*`` in and out                    clk    355, 0       355, 0       east
+   APB ports and ``irq``                   pclk   5000, 0      5000, 0      south
+   ``scan_in[7:0]``, ``scan_out[7:0]``     clk    178, 0       2000, 0      south
+   ``scan_en``, ``test_mode`` (inputs)     clk    178, 0       2000, 0      south
+   ``scan_in[8]``, ``scan_out[8]``         pclk   2000, 0      2000, 0      south
+   ======================================  =====  ===========  ===========  ===========
+
+Every delay is referenced to a register clock pin at the mean clock arrival
+of its clock, so the clock's insertion delay in the block is already
+counted. The hand-off SDC names these pins with ``-reference_pin``
+(``u_back/rotator_tag[1][1]$_DFF_P_/CLK`` for clk and
+``u_apb/prdata[27]$_SDFFE_PP0P_/CLK`` for pclk in run 6).
+
+The reset inputs carry no hold check. Their path from the pin to the first
+synchronizer stage is bounded at 889 ps in mission mode. In shift mode the
+synchronizers are bypassed, and the whole reset tree is bounded at 5 ns.
+
+The SDC sets no input transition, so the slew at each input is that of the
+assumed driver into the pin's load. The drivers, loads and resulting slews
+are given below.
+
+.. table:: Drivers and loads
+
+   ==============================  ===================  =====  ==========================
+   Ports                           Driver assumed       Load   Input slew at SS (run 6)
+   ==============================  ===================  =====  ==========================
+   Stream and APB inputs           BUFx2_ASAP7_75t_R           8.1 to 32.8 ps
+   ``scan_in``, ``scan_en``        BUFx2_ASAP7_75t_R           11.8 to 107.1 ps
+   ``test_mode``                   BUFx2_ASAP7_75t_R           155.7 ps
+   ``clk``, ``pclk``               BUFx4_ASAP7_75t_R           56.2 ps, 49.7 ps
+   ``rst_n``, ``presetn``          BUFx4_ASAP7_75t_R           15.6 ps, 15.4 ps
+   Every output                                         4 fF
+   ==============================  ===================  =====  ==========================
+
+5. Views
+========
+
+``make views`` writes the hand-off views of the routed database into
+``build/views`` and checks that the LEF, both Liberty models and the
+netlist list every port of the database. On run 6 it found all 353 ports in
+each. The views are listed below.
 
 .. table:: Views
 
-   ===============  ======  =======================================================
-   File             Corner  Contents
-   ===============  ======  =======================================================
-   ``feq.gds``      all     Layout as streamed by the flow
-   ``feq.lef``      all     Abstract from ``write_abstract_lef``, signal pins on M4
-                            and M5, supply pins on M9, obstructions as written
-   ``feq.v``        all     Routed netlist without fill, decap and tap cells
-   ``feq.sdc``      all     Mission-mode constraints as timed after routing
-   ``feq_SS.spef``  SS      Parasitics extracted with the platform's rules, which
-                            are the same at both corners
-   ``feq_FF.spef``  FF      Parasitics extracted with the same rules
-   ``feq_SS.lib``   SS      Timing model at 0.63 V and 100 C
-   ``feq_FF.lib``   FF      Timing model at 0.77 V and 0 C
-   ===============  ======  =======================================================
+   ===============  =====================  =============================================  =========
+   File             Corner                 Written by                                     Committed
+   ===============  =====================  =============================================  =========
+   ``feq.gds``      all                    Copy of the flow's final GDS                   no
+   ``feq.lef``      all                    ``write_abstract_lef``, SS run                 yes
+   ``feq.v``        all                    ``write_verilog`` without filler, tap, endcap  no
+                                           and antenna cells, SS run
+   ``feq.sdc``      all, mode func         The flow's final SDC after routing             yes
+   ``feq_SS.spef``  SS                     ``extract_parasitics``, SS run                 no
+   ``feq_FF.spef``  FF                     ``extract_parasitics``, FF run                 no
+   ``feq_SS.lib``   SS, 0.63 V, 100 C      ``write_timing_model``, SS run                 yes
+   ``feq_FF.lib``   FF, 0.77 V, 0 C        ``write_timing_model``, FF run                 yes
+   ===============  =====================  =============================================  =========
 
-Each Liberty model is written in an OpenROAD session that loads only the
-cells of its own corner and reads the SPEF extracted in that session. The
-model is built from the hand-off SDC with its ``set_driving_cell`` commands
-left out, because ``write_timing_model`` would otherwise add the delay of
-the assumed driver to every arc. The hand-off SDC is the flow's
-``write_sdc`` output after routing rather than ``constraints/feq_func.sdc``.
-Its port delays already name the register clock pin that the committed file
-chose at the mean clock arrival once the tree was built, so it can be read
-without the sign-off helper that the committed file sources.
+Each corner is written by its own OpenROAD run of ``flow/views.tcl``,
+which loads only that corner's cells. The platform has one set of extraction
+rules, so both SPEF files hold the same parasitics. ``make views-commit``
+copies the LEF, both Liberty models and the SDC into ``views/``. Each of
+them is a ``[[rebuilt]]`` entry of ``signoff/feq.toml``, so every sign-off
+run compares the committed file with the one rebuilt from its own layout,
+and ``make signoff`` builds the views before it runs the checks.
 
-2. Clocks and resets
-====================
+The hand-off SDC is the mission-mode SDC as the flow wrote it after
+routing. Its port delays already name their reference pins, so it reads
+without the clock-arrival procedures of the sign-off command, which
+``constraints/feq_func.sdc`` sources. The shift mode is given only by
+``constraints/feq_shift.sdc``.
 
-``clk`` and ``pclk`` are asynchronous and need no phase relation. Both resets
-may be asserted asynchronously. Each must be held low for at least 40 ns, and
-the block synchronizes both edges to its own clock, so the stream ports close
-and open on clock edges, three cycles at most after the reset pin changes.
-At power-up the stream ports may show valid or ready for those first three
-cycles, with no data behind them, so the LDPC decoder should hold
-``llr_ready`` low while it is in reset itself.
-During scan shift (``scan_en`` and ``test_mode`` high) both clocks run at
-10 ns and the reset synchronizers are bypassed.
+The Liberty models are written from the hand-off SDC without its
+``set_driving_cell`` lines, because ``write_timing_model`` would otherwise
+add the assumed driver's delay to every arc. Their arcs start at the pins,
+and the chip's timing adds its own drivers. The models are written with the
+derates of that SDC in force, which are listed below.
 
-3. Streams
-==========
+.. table:: Derates
 
-Every stream port is registered inside the block. The input budgets (400 ps
-FFT, 445 ps table, 355 ps LLR, each way, from the mean clock arrival at the
-port registers) are given in the SDC and must be met by the chip's routing
-to the pins. The MAC must send tables in burst order with counting table
-IDs, and the FFT must set ``first`` on the first beat of each burst, so that
-the block can come back into step after a reset of ``clk`` alone. The LDPC
-decoder sees one ``llr_user[4]`` beat at the end of every symbol and
-``llr_last`` at the end of every burst that was not dropped. A burst dropped
-in its middle ends without ``llr_last``, and the ``ERROR`` register and
-``irq`` report it.
+   ==========================  =============  ==================
+   Cells                       Early, late    Delays
+   ==========================  =============  ==================
+   Standard cells and nets     0.95, 1.05     Cell and net
+   ``fakeram_256x64``          0.90, 1.10     Cell
+   ==========================  =============  ==================
 
-4. Test
-=======
+The SRAM has only a typical view (TT, 0.7 V, 25 C), and the flow and both
+block models read that view at every corner. The SS and FF models therefore
+carry the SRAM arcs of the typical view, widened by the doubled derate
+above in place of slow and fast SRAM data. ``signoff/feq.toml`` sets no
+derate of its own for the macro. The SRAM power (49.3 mW of the 87.5 mW
+workload total at TT in run 6) and every figure built on it, such as the IR
+drop in section 2.2, are estimates.
 
-Scan has eight chains on ``clk`` and one on ``pclk`` (``scan_in[8]`` to
-``scan_out[8]``), stitched by placement. ASAP7 scan flops have only an
-inverting output, so each chain inverts once for every flop. The chain
-lengths and their inversion are written by the flow with the layout.
+6. Known limits of this release
+===============================
 
-5. Power
-========
+The items below are open in ``signoff/pending`` with the figures of run 6.
+The next routed run replaces these figures.
 
-Standard-cell power and the SRAM power of 3 mW a macro assumed for the
-static IR drop analysis are estimates, because the SRAM views are typical
-only. Power figures are quoted in the README with the run that made them.
+.. table:: Open items, run 6
+
+   ===========================  ==========================================================
+   Key                          Figure and cause
+   ===========================  ==========================================================
+   ``feq:clocks:port_skew/*``   Port registers up to 87.4 ps from the mean clock arrival
+                                at SS against 44.45 ps, 45 of 261 (worst
+                                ``u_front/u_fft_in/push_data[40]``, 435.5 ps against
+                                348.2 ps). The leaves of the stream pin registers in the
+                                west and north-west hang about 77 to 85 um of wire from
+                                their parent buffer. Setup and hold at every port still
+                                pass in both modes
+   ``feq:electrical:slew/*``    18 pins at FF up to 326.2 ps against 320 ps, on inputs of
+                                the output queue (``u_back/u_output``). Repair at a 20%
+                                slew margin before routing left them over after it
+   ``feq:rebuilt``              ``views/`` holds no views of this layout yet. They are
+                                committed from the run that builds it
+                                (``make views-commit``)
+   ``power_partial_ratio``      Partial load (every data subcarrier at 4 bits) at 75.8%
+                                of full load against 65% (28.93 of 38.16 mW, routed
+                                netlist with SPEF, TT), mixed loads of 1 to 4 bits at
+                                72.6%. Of the partial load, 14.5 mW does not follow the
+                                load (equalizer lanes and their tree 7.4 mW, clock trunk
+                                2.0 mW, front units 3.0 mW, hold buffers and top cells
+                                2.1 mW)
+   ===========================  ==========================================================
