@@ -132,12 +132,37 @@ Open at this commit:
 
 ## Known weaknesses of the tests
 
-- Mutants that survive the bench: the APB `core_done` guard against a core
-  reset that coincides with the acknowledge (`rtl/feq_apb.sv`), the table
-  queue's ready sum (`rtl/feq_input_fifo.sv`, which may be equivalent), a bank
-  ready bit of the pilot constants, the low bit of the slope reciprocal in
-  the estimator, the divider's end count and the CORDIC load of the other
-  engine (`signoff` mutants in run 6).
+- Mutant survivors of run 6. The low bit of the slope reciprocal in the
+  estimator is now killed: the notch run ends with four bursts whose pilot
+  angle difference lands on, and just below, a rounding tie of the slope,
+  and `test_estimator_slope_rounding` checks the model there. The other
+  five survive, for these reasons:
+  - The table queue's ready sum (`rtl/feq_input_fifo.sv:101`) is
+    equivalent. The sum is 3 bits wide, and forcing its bit 0 high maps 0
+    to 1 and 2 to 3, which stay within 3, and 4 to 5 and 6 to 7, which stay
+    above it, so the comparison `<= 3` never changes.
+  - The CORDIC load of the other engine (`rtl/feq_cordic.sv:124`) is
+    equivalent. Inverted, it makes the low engine capture its start value
+    one cycle early, in the cycle of pair 511. That value is read only in
+    the normalize cycle after a load, and the lower pilot sums change only
+    at the end of pair 255, so the early value equals the right one.
+  - A bank ready bit of the pilot constants and the divider's end count
+    (`rtl/feq_pilot_constants.sv`) change a bank's constants only in the
+    25 or so cycles between a table's last word and its final result. No
+    symbol of that bank is solved in that window, because beats 256 to 511
+    wait for the upper macro, which is ready only at the last word. A probe
+    over all twelve bench runs measured at least 282 cycles from the last
+    word to the solve.
+  - The APB `core_done` guard (`rtl/feq_apb.sv:219`) changes only `prdata`
+    on an access that ends with `pslverr` because a core reset and the
+    acknowledge reach `pclk` in the same cycle. APB leaves read data
+    undefined on an error, so no test from the specification can see it.
+- Signoff runs at most twelve bench runs, and all twelve are used. The
+  all-4-bit partial run (`partial4`) is simulated by the power check only,
+  and new stimulus is appended to existing runs.
+- The bench checks the phase register only at the last symbol of each run,
+  and drives slope rounding ties with one pilot gain (R = 2048).
+- No bench run has loads of 5 to 9 bits.
 - The bench does not check LLR beats before the first release of `rst_n`,
   which the specification leaves without data.
 - The power figures use zero-delay activity, so glitch power is not
