@@ -88,3 +88,39 @@ review's count of the cells that switch at every load (28,000 of
 50,000, not 80%) was taken into the power plan. The partial-load limit now
 rests on the demapper, packer and rotator savings, and on gating, and is
 measured on the netlist.
+
+3. Findings on the partial-load power changes
+=============================================
+
+A second clock gate for slots 2 to 4 of each demapper lane would have
+changed the gating architecture, so it was reviewed together with two
+rotator changes for partial load. Only the upper slot gate was implemented,
+as a trial. On the synthesized netlist it left partial load at 72.2% of
+full load against 72.3% and raised full load by 0.14 mW, so it was not kept
+(``runs/power_partial.rst``). The table gives the findings.
+
+.. table:: Findings on the partial-load power changes
+
+   ====  ========  ====================================================  ====================================================  ==============================================
+   ID    Severity  Failing case                                          Fix                                                   Covered by
+   ====  ========  ====================================================  ====================================================  ==============================================
+   P1    high      A register gate on the rotator's low products,        None, because this rotator gate was not               Not applicable
+                   enabled by a flag that has no reset and not           implemented. A later version must set the flag
+                   forced open in reset. After power-up the flag         and open the gate in reset, or zero the low
+                   can be 0 with nonzero low products, and every         terms from the registered load decode
+                   odd subcarrier at loads 1 to 4 is then wrong
+   P2    medium    No bench run has loads 5 to 9, or a reduced word      Bursts appended to the ``framing`` case: loads 0      Bench run ``framing``, which failed on the
+                   after a full one in the same lane, so the upper       to 15 in both lanes, full and reduced words           trial gate with its threshold at 3
+                   slot gate passes every run with a threshold of        alternating, changes at beats 0 and 511, and
+                   more than 3 label bits instead of more than 2         back-to-back tables at load 10, load 4 with a
+                                                                         reduced first word, mixed loads and load 10
+   P3    low       Clearing six table bits instead of four at            None, because this change was not implemented.        Not applicable
+                   loads 1 to 4 loses up to 3.73% of the vector          The rotator keeps four table bits cleared
+                   and 1.76 degrees of angle. Uncoded 16-QAM
+                   needs 0.16 dB more SNR at a bit error rate of
+                   1e-3 than with an exact rotator (0.06 dB today)
+   P4    low       A burst at load 4 without pilots is in the            None yet. Such a burst has not been measured,         Not yet covered
+                   partial-load class and carries 4,096 LLRs and         and the figure is still judged on ``partial4``
+                   205 beats a symbol against 3,968 and 199 for
+                   ``partial4``, about 0.18 mW more
+   ====  ========  ====================================================  ====================================================  ==============================================

@@ -424,6 +424,41 @@ def case_framing():
 
 
 # ----------------------------------------------------------------------
+# Load changes
+# ----------------------------------------------------------------------
+
+def load_changes(case, table_id):
+    """Back-to-back bursts whose loads change between words, symbols and tables."""
+    # In the mixed table each lane alternates between loads 5 to 10 and
+    # loads 1 to 4 from word to word, lane 1 out of step with lane 0, so a
+    # reduced word follows a full one in both lanes, also across beats 511
+    # and 0. About one entry in sixteen is unused instead.
+    word = SUBCARRIER // 2
+    full = (word + SUBCARRIER % 2) % 2 == 0
+    loads = np.where(full, case.rng.integers(5, 11, SUBCARRIERS), case.rng.integers(1, 5, SUBCARRIERS))
+    spare = case.rng.random(SUBCARRIERS) < 1 / 16
+    loads[spare] = case.rng.choice([0, 11, 12, 13, 14], int(spare.sum()))
+
+    # Subcarriers 0 and 1 of the load-4 table are a reduced first word
+    bursts = [
+        (case.profile(10, 10), 1),
+        (case.profile(11, 4), 1),
+        (case.profile(14, loads), 2),
+        (case.profile(15, 10), 1),
+    ]
+    for profile, symbols in bursts:
+        case.table(profile, table_id)
+        case.burst(profile, table_id, symbols)
+        table_id += 1
+
+
+def case_framing_loads():
+    case = case_framing()
+    load_changes(case, 6)
+    return case
+
+
+# ----------------------------------------------------------------------
 # Output files
 # ----------------------------------------------------------------------
 
@@ -522,7 +557,7 @@ def main():
         ("r7_notch", [case_r7_estimator()], (0, 0, 7)),
         ("r9_alternate", [case_r9_alternate()], (0, 0, 8)),
         ("resets", case_resets(), (0, 0, 3)),
-        ("framing", [case_framing()], (dropped | ERROR_FRAMING, 3, 3)),
+        ("framing", [case_framing_loads()], (dropped | ERROR_FRAMING, 3, 7)),
     ]
 
     # The impulse noise of r9_alternate makes about a tenth of its bits wrong.

@@ -404,11 +404,11 @@ foreach workload $workloads {
     foreach unit $units {
       set power($workload,$unit) [hier_power $unit]
     }
-    foreach parent $parents {
-      set power($workload,$parent/(other)) [leaf_power [get_cells $parent/*]]
+    foreach owner $parents {
+      set power($workload,$owner/(other)) [leaf_power [get_cells $owner/*]]
     }
     set power($workload,(top)) [leaf_power [get_cells *]]
-    set rows [lsort [concat $units [lmap parent $parents {string cat $parent/(other)}] {(top)}]]
+    set rows [lsort [concat $units [lmap owner $parents {string cat $owner/(other)}] {(top)}]]
   }
 
   set total 0.0

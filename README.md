@@ -162,7 +162,6 @@ Open at this commit:
   and new stimulus is appended to existing runs.
 - The bench checks the phase register only at the last symbol of each run,
   and drives slope rounding ties with one pilot gain (R = 2048).
-- No bench run has loads of 5 to 9 bits.
 - The bench does not check LLR beats before the first release of `rst_n`,
   which the specification leaves without data.
 - The power figures use zero-delay activity, so glitch power is not
