@@ -56,83 +56,86 @@ proc legalize {} {
 # buffers higher up. The tree builder left upper nets of 100 to 140 um with
 # one buffer on run 6, whose far buffers saw 100 to 175 ps at SS and made
 # their registers up to 90 ps late.
-set slew_limit $::env(FEQ_CLOCK_LEAF_SLEW)
-set split 0
-
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set sinks [sink_pins $net]
-    if {[llength $sinks] < 4} {
-      continue
-    }
-    foreach pin $sinks {
-      if {[pin_slew $pin] > $slew_limit} {
-        lappend nets [list $net $driver $sinks]
-        break
+proc split_slow_nets {slew_limit} {
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set sinks [sink_pins $net]
+      if {[llength $sinks] < 4} {
+        continue
+      }
+      foreach pin $sinks {
+        if {[pin_slew $pin] > $slew_limit} {
+          lappend nets [list $net $driver $sinks]
+          break
+        }
       }
     }
-  }
-  puts "CLOCK FIX: pass $pass, [llength $nets] nets to split"
-  if {[llength $nets] == 0} {
-    break
-  }
-
-  foreach item $nets {
-    lassign $item net driver sinks
-    set xs {}
-    set ys {}
-    set located {}
-    foreach pin $sinks {
-      lassign [$pin getAvgXY] found x y
-      lappend located [list $pin $x $y]
-      lappend xs $x
-      lappend ys $y
-    }
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$wide ? 1 : 2}]
-    set ranked [lsort -integer -index $axis $located]
-    set half [expr {[llength $ranked] / 2}]
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set near [lrange $ranked 0 [expr {$half - 1}]]
-    set far  [lrange $ranked $half end]
-    set driver_axis [expr {$wide ? $driver_x : $driver_y}]
-    if {abs([lindex $near 0 $axis] - $driver_axis) > abs([lindex $far end $axis] - $driver_axis)} {
-      lassign [list $far $near] near far
+    puts "CLOCK FIX: pass $pass, [llength $nets] nets to split"
+    if {[llength $nets] == 0} {
+      break
     }
 
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-      set sum_x [expr {$sum_x + [lindex $entry 1]}]
-      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    foreach item $nets {
+      lassign $item net driver sinks
+      set xs {}
+      set ys {}
+      set located {}
+      foreach pin $sinks {
+        lassign [$pin getAvgXY] found x y
+        lappend located [list $pin $x $y]
+        lappend xs $x
+        lappend ys $y
+      }
+      set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set axis [expr {$wide ? 1 : 2}]
+      set ranked [lsort -integer -index $axis $located]
+      set half [expr {[llength $ranked] / 2}]
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set near [lrange $ranked 0 [expr {$half - 1}]]
+      set far  [lrange $ranked $half end]
+      set driver_axis [expr {$wide ? $driver_x : $driver_y}]
+      if {abs([lindex $near 0 $axis] - $driver_axis) > abs([lindex $far end $axis] - $driver_axis)} {
+        lassign [list $far $near] near far
+      }
+
+      set sum_x 0
+      set sum_y 0
+      foreach entry $far {
+        set sum_x [expr {$sum_x + [lindex $entry 1]}]
+        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+      }
+      set source [$driver getInst]
+      set copy [odb::dbInst_create $block [$source getMaster] clock_split_buffer_$::feq_split]
+      $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect [[$source findITerm A] getNet]
+      set new_net [odb::dbNet_create $block clock_split_net_$::feq_split]
+      $new_net setSigType CLOCK
+      [$copy findITerm Y] connect $new_net
+      foreach entry $far {
+        set pin [lindex $entry 0]
+        $pin disconnect
+        $pin connect $new_net
+      }
+      incr ::feq_split
     }
-    set source [$driver getInst]
-    set copy [odb::dbInst_create $block [$source getMaster] clock_split_buffer_$split]
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect [[$source findITerm A] getNet]
-    set new_net [odb::dbNet_create $block clock_split_net_$split]
-    $new_net setSigType CLOCK
-    [$copy findITerm Y] connect $new_net
-    foreach entry $far {
-      set pin [lindex $entry 0]
-      $pin disconnect
-      $pin connect $new_net
-    }
-    incr split
+    legalize
   }
-  legalize
 }
-puts "CLOCK FIX: $split nets split"
+
+set ::feq_split 0
+split_slow_nets $::env(FEQ_CLOCK_LEAF_SLEW)
+puts "CLOCK FIX: $::feq_split nets split"
 
 # --------------------------------------------------------------------
 # Port registers
@@ -231,66 +234,6 @@ proc clock_pin_of {inst} {
   get_pins [[$inst findITerm CLK] getName]
 }
 
-set mean [mean_of $arrivals]
-set groups [late_groups $port_registers $arrivals $port_target]
-puts [format "CLOCK FIX: mean arrival %.1f ps, %d late groups" $mean [dict size $groups]]
-set moved 0
-dict for {leaf_name insts} $groups {
-  set leaf [$block findNet $leaf_name]
-  set master [[[driver_of $leaf] getInst] getMaster]
-  set sum_x 0
-  set sum_y 0
-  foreach inst $insts {
-    lassign [[$inst findITerm CLK] getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set centre_x [expr {$sum_x / [llength $insts]}]
-  set centre_y [expr {$sum_y / [llength $insts]}]
-
-  set target [late_mean]
-  set before [late_arrival $insts]
-  set best_source ""
-  set best_error [expr {abs($before - $target)}]
-  set best_arrival $before
-  foreach source [lrange [branch_nets $leaf] 0 2] {
-    lassign [new_leaf $master $source $centre_x $centre_y port_clock_trial] buffer net
-    connect_clocks $insts $net
-    estimate_parasitics -placement
-    set arrival [late_arrival $insts]
-    puts [format "CLOCK FIX: %-40s from %-40s %.1f ps, %.1f ps before, mean %.1f ps" \
-      $leaf_name [$source getName] $arrival $before $target]
-    connect_clocks $insts $leaf
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    if {abs($arrival - $target) < $best_error} {
-      set best_source $source
-      set best_error [expr {abs($arrival - $target)}]
-      set best_arrival $arrival
-    }
-    if {$arrival < $target} {
-      break
-    }
-  }
-
-  if {$best_source eq ""} {
-    continue
-  }
-  lassign [new_leaf $master $best_source $centre_x $centre_y port_clock_buffer_$moved] buffer net
-  connect_clocks $insts $net
-  if {[llength [sink_pins $leaf]] == 0} {
-    odb::dbInst_destroy [[driver_of $leaf] getInst]
-    odb::dbNet_destroy $leaf
-  }
-  puts [format "CLOCK FIX: %d registers of %s fed from %s, %.1f ps to %.1f ps" \
-    [llength $insts] $leaf_name [$best_source getName] $before $best_arrival]
-  incr moved
-}
-legalize
-
-# A clock gate whose port registers are still late, or whose other
-# registers are twice as late, is hung further up its own branch. That
-# moves its whole domain earlier.
 proc gate_above {net} {
   while {1} {
     set driver [driver_of $net]
@@ -309,57 +252,130 @@ proc gate_above {net} {
   }
 }
 
-set arrivals [slow_arrivals]
-set mean [mean_of $arrivals]
-set gates [dict create]
-dict for {name time} $arrivals {
-  set limit [expr {[dict exists $port_registers $name] ? $port_target : 2 * $port_target}]
-  if {$time > $mean + $limit} {
-    set inst [$block findInst $name]
-    set gate [gate_above [[$inst findITerm CLK] getNet]]
-    if {$gate ne "NULL"} {
-      dict lappend gates [$gate getName] $inst
-    }
-  }
-}
-puts "CLOCK FIX: [dict size $gates] gates above late registers"
+# Each round moves late port leaves, then hangs gates higher, then splits
+# the nets that the moves have slowed. The split moves the mean, so the
+# second round measures again.
+set moved 0
 set rehung 0
-dict for {gate_name insts} $gates {
-  set pin [[$block findInst $gate_name] findITerm CLK]
-  set home [$pin getNet]
-  set target [late_mean]
-  set before [late_arrival $insts]
-  set best_net $home
-  set best_error [expr {abs($before - $target)}]
-  set best_arrival $before
-  foreach source [lrange [branch_nets $home] 0 2] {
-    $pin disconnect
-    $pin connect $source
-    estimate_parasitics -placement
-    set arrival [late_arrival $insts]
-    puts [format "CLOCK FIX: gate %-36s on %-36s %.1f ps, %.1f ps before, mean %.1f ps" \
-      $gate_name [$source getName] $arrival $before $target]
-    $pin disconnect
-    $pin connect $home
-    if {abs($arrival - $target) < $best_error} {
-      set best_net $source
-      set best_error [expr {abs($arrival - $target)}]
-      set best_arrival $arrival
+for {set round 1} {$round <= 2} {incr round} {
+  set arrivals [slow_arrivals]
+  set mean [mean_of $arrivals]
+  set groups [late_groups $port_registers $arrivals $port_target]
+  puts [format "CLOCK FIX: mean arrival %.1f ps, %d late groups" $mean [dict size $groups]]
+  dict for {leaf_name insts} $groups {
+    set leaf [$block findNet $leaf_name]
+    set master [[[driver_of $leaf] getInst] getMaster]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+      lassign [[$inst findITerm CLK] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
-    if {$arrival < $target} {
-      break
+    set centre_x [expr {$sum_x / [llength $insts]}]
+    set centre_y [expr {$sum_y / [llength $insts]}]
+
+    set target [late_mean]
+    set before [late_arrival $insts]
+    set best_source ""
+    set best_error [expr {abs($before - $target)}]
+    set best_arrival $before
+    foreach source [lrange [branch_nets $leaf] 0 2] {
+      lassign [new_leaf $master $source $centre_x $centre_y port_clock_trial] buffer net
+      connect_clocks $insts $net
+      estimate_parasitics -placement
+      set arrival [late_arrival $insts]
+      puts [format "CLOCK FIX: %-40s from %-40s %.1f ps, %.1f ps before, mean %.1f ps" \
+        $leaf_name [$source getName] $arrival $before $target]
+      connect_clocks $insts $leaf
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      if {abs($arrival - $target) < $best_error} {
+        set best_source $source
+        set best_error [expr {abs($arrival - $target)}]
+        set best_arrival $arrival
+      }
+      if {$arrival < $target} {
+        break
+      }
+    }
+
+    if {$best_source eq ""} {
+      continue
+    }
+    lassign [new_leaf $master $best_source $centre_x $centre_y port_clock_buffer_$moved] buffer net
+    connect_clocks $insts $net
+    if {[llength [sink_pins $leaf]] == 0} {
+      odb::dbInst_destroy [[driver_of $leaf] getInst]
+      odb::dbNet_destroy $leaf
+    }
+    puts [format "CLOCK FIX: %d registers of %s fed from %s, %.1f ps to %.1f ps" \
+      [llength $insts] $leaf_name [$best_source getName] $before $best_arrival]
+    incr moved
+  }
+  legalize
+
+
+  # A clock gate whose port registers are still late, or whose other
+  # registers are twice as late, is hung further up its own branch. That
+  # moves its whole domain earlier.
+  set arrivals [slow_arrivals]
+  set mean [mean_of $arrivals]
+  set gates [dict create]
+  dict for {name time} $arrivals {
+    set limit [expr {[dict exists $port_registers $name] ? $port_target : 2 * $port_target}]
+    if {$time > $mean + $limit} {
+      set inst [$block findInst $name]
+      set gate [gate_above [[$inst findITerm CLK] getNet]]
+      if {$gate ne "NULL"} {
+        dict lappend gates [$gate getName] $inst
+      }
     }
   }
-  if {$best_net ne $home} {
-    $pin disconnect
-    $pin connect $best_net
-    puts [format "CLOCK FIX: gate %s hung on %s, %.1f ps to %.1f ps" $gate_name [$best_net getName] \
-      $before $best_arrival]
-    incr rehung
+  puts "CLOCK FIX: [dict size $gates] gates above late registers"
+  dict for {gate_name insts} $gates {
+    set pin [[$block findInst $gate_name] findITerm CLK]
+    set home [$pin getNet]
+    set target [late_mean]
+    set before [late_arrival $insts]
+    set best_net $home
+    set best_error [expr {abs($before - $target)}]
+    set best_arrival $before
+    foreach source [lrange [branch_nets $home] 0 2] {
+      $pin disconnect
+      $pin connect $source
+      estimate_parasitics -placement
+      set arrival [late_arrival $insts]
+      puts [format "CLOCK FIX: gate %-36s on %-36s %.1f ps, %.1f ps before, mean %.1f ps" \
+        $gate_name [$source getName] $arrival $before $target]
+      $pin disconnect
+      $pin connect $home
+      if {abs($arrival - $target) < $best_error} {
+        set best_net $source
+        set best_error [expr {abs($arrival - $target)}]
+        set best_arrival $arrival
+      }
+      if {$arrival < $target} {
+        break
+      }
+    }
+    if {$best_net ne $home} {
+      $pin disconnect
+      $pin connect $best_net
+      puts [format "CLOCK FIX: gate %s hung on %s, %.1f ps to %.1f ps" $gate_name [$best_net getName] \
+        $before $best_arrival]
+      incr rehung
+    }
   }
+  estimate_parasitics -placement
+  puts "CLOCK FIX: $rehung gates hung higher"
+
+  # The moves load nets higher up the tree, which are split again where
+  # their sinks have become slow. On run 7 a gate hung on a split net left
+  # a leaf 144 ps at SS and its registers 95 ps late.
+  split_slow_nets $::env(FEQ_CLOCK_LEAF_SLEW)
+  puts "CLOCK FIX: $::feq_split nets split in all"
 }
-estimate_parasitics -placement
-puts "CLOCK FIX: $rehung gates hung higher"
 
 set arrivals [slow_arrivals]
 set mean [mean_of $arrivals]
