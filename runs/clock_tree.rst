@@ -98,3 +98,34 @@ Changes
   set where the routed slews start to climb.
 * Every stage report gives the mean arrival, the register skew and the
   worst port register at each corner.
+
+Run 7
+=====
+
+Run 7 (commit 977f521, ``make signoff`` from a clean clone) took these
+changes to global route and was stopped there. Placement split 42 nets
+above 64 loads with 90 buffers, and global route found two more. The port
+registers met their budget with little margin, but the register skew grew
+at global route, and setup was far from met.
+
+.. table:: Run 7 at the tree and at global route, SS
+
+   ==============================  =============  ============  ===========
+   Stage                           Mean (ps)      Skew (ps)     Port (ps)
+   ==============================  =============  ============  ===========
+   Tree as built                   375.1          111.4         67.1
+   After the clock fix             373.9          137.6         36.7
+   Global route, after repair      377.1          179.2         41.1
+   ==============================  =============  ============  ===========
+
+At global route setup was -28.0 ps (TNS -428 ps) and hold +30.3 ps at SS and
++14.2 ps at FF, after 1,323 hold buffers. The latest registers, the entries
+of the output queue (``u_back/u_output/g_entry[4]``), were 545.7 ps at SS.
+A gate moved by the fix had been hung on a net that an earlier split had
+made, and that net then drove eight buffers over a long wire with 144 ps at
+its far leaf. The fix now splits again after the moves and repeats the
+moves against the new mean. On the placement of run 7 that gave a register
+skew of 100.7 ps at the tree, against 137.6 ps.
+
+Run 8 restarts from the placement of run 7, whose inputs did not change,
+with the fix in two rounds (commit a99665d).
