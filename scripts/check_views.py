@@ -77,11 +77,14 @@ class Group:
         return [child for child in self.children if child.kind == kind]
 
 
+COMMENT = re.compile(r"^\s*/\*.*\*/\s*$")
+
+
 def read_liberty(path):
     root = Group("file", path.name)
     stack = [root]
     for number, line in enumerate(path.read_text().splitlines(), 1):
-        if not line.strip():
+        if not line.strip() or COMMENT.match(line):
             continue
         if line.strip() == "}":
             if len(stack) == 1:
@@ -209,7 +212,7 @@ def check_lef(views, design, ports, size):
     pin = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.replace(";", " ").split()
-        if not words:
+        if not words or words[0].startswith("#"):
             continue
         if words[0] not in LEF_STATEMENTS:
             fault(f"feq.lef line {number} is not understood: {line.strip()[:60]}")
