@@ -129,3 +129,47 @@ skew of 100.7 ps at the tree, against 137.6 ps.
 
 Run 8 restarts from the placement of run 7, whose inputs did not change,
 with the fix in two rounds (commit a99665d).
+
+Run 8
+=====
+
+.. table:: Run 8 at the tree and at global route, SS
+
+   ==============================  =============  ============  ===========
+   Stage                           Mean (ps)      Skew (ps)     Port (ps)
+   ==============================  =============  ============  ===========
+   After the clock fix             365.7          98.4          30.9
+   Global route, after repair      378.0          102.8         32.0
+   ==============================  =============  ============  ===========
+
+At global route setup was -3.31 ps (TNS -10.7 ps) and hold +37.3 ps at SS
+and +19.5 ps at FF, after 733 hold buffers, against 1,214 on run 6 and
+1,323 on run 7. The slowest register clock pin was 64.1 ps at SS. With
+timing nearly met and no overflow, the run went on to detailed routing.
+
+Detailed routing took 97 minutes on 8 threads (27.5 GB) and ended with no
+violation. Sign-off on the routed layout gave the figures below.
+
+.. table:: Port registers, register skew and slew, run 6 against run 8
+
+   ======================================  ===================  ===================
+   Figure                                  Run 6                Run 8
+   ======================================  ===================  ===================
+   Port registers from the mean, SS        87.4 ps, 45 over     30.0 ps, 0 over
+   Port registers from the mean, TT        78.3 ps, 33 over     23.3 ps, 0 over
+   Port registers from the mean, FF        73.4 ps, 33 over     21.0 ps, 0 over
+   Register skew at SS                     139.5 ps             100.2 ps
+   Mean register clock arrival at SS       348.2 ps             338.0 ps
+   Clock pin slew at TT                    48.3 ps              48.5 ps
+   Data slew over 320 ps at FF             18 pins              none
+   Setup at SS, func                       +12.6 ps             +1.4 ps
+   Hold at FF                              +10.9 ps             +4.5 ps
+   Hold buffers at global route            1,214                733
+   Placed cells                            87,614               86,705
+   ======================================  ===================  ===================
+
+Both sign-off misses of run 6 are closed. Setup and hold now have little
+margin. The worst setup path runs inside rotator lane 0 (``entry_word[24]``
+to ``is_low[16]``, +1.4 ps), as on run 6, and the worst hold path is the
+table write address into SRAM T1 (``u_loader/wr_addr[1]``, +4.5 ps at FF).
+Why those two lost margin against run 6 was not analysed.
