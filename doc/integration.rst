@@ -8,10 +8,10 @@ Mitchell-FEQ integration notes
 
 ``feq`` is the Mitchell-FEQ equalizer and soft demapper, delivered as one
 flat ASAP7 hard macro. Its datapath runs on ``clk`` at 889 ps and its APB
-slave on ``pclk`` at 10 ns. The figures below come from the routed layout
-of run 6 (frozen RTL 406b3b3, flow variant ``frozen``), its hand-off views
-and its ``make signoff`` run. That run is not signed off, and section 6
-lists what is still open.
+slave on ``pclk`` at 10 ns. Each figure below names its run. Most come
+from the routed layout of run 8 (frozen RTL 406b3b3), whose sign-off
+passed, and the rest from run 6, whose macros, pins and scan chains were
+placed by the same scripts. Section 6 lists what is still open.
 
 1. Block
 ========
@@ -32,7 +32,7 @@ R0. The outline and contents are given below.
                         offset in the LEF)
    Orientation          R0. The LEF has no ``SYMMETRY`` statement, and the pin
                         edges and the keep-out corner below hold for R0 only
-   Standard cells       87,614 placed, 8,589 of them scan flip-flops
+   Standard cells       86,705 placed (run 8), 8,589 of them scan flip-flops
    SRAM macros          Eight ``fakeram_256x64``, 16.72 x 42.00 um each
    Signal routing       M2 to M7
    Supply routing       M1 and M2 rails, straps on M5 to M9, pins on M9
@@ -198,20 +198,20 @@ pins of each net.
 
 Static IR drop must stay within 3% per rail, and the drops of the block's
 grid and the chip's grid add at the block's pins. The block's own worst
-drop in the sign-off of run 6 and the share left for the chip are given
+drop in the sign-off of run 8 and the share left for the chip are given
 below.
 
-.. table:: Static IR drop, run 6
+.. table:: Static IR drop, run 8
 
    =====  ========================  ======  ============================
    Rail   Block's own worst drop    Limit   Left for the chip grid
    =====  ========================  ======  ============================
-   VDD    1.69% (11.8 mV)           3%      1.31% (9.2 mV)
-   VSS    1.08% (7.55 mV)           3%      1.92% (13.5 mV)
+   VDD    1.56% (11.0 mV)           3%      1.44% (10.1 mV)
+   VSS    1.24% (8.7 mV)            3%      1.76% (12.3 mV)
    =====  ========================  ======  ============================
 
 The analysis ran at TT with a 0.70 V supply on the bench's workload
-(87.5 mW). Each SRAM drew 6.16 mW, which is the figure of its typical-only
+(87.7 mW). Each SRAM drew 6.16 mW, which is the figure of its typical-only
 Liberty view on that workload and more than the 3 mW a macro that the
 specification takes. The drop is therefore an estimate. The chip's grid
 must keep its own drop at the M9 pins within the right-hand column under the
@@ -230,10 +230,10 @@ The clocks are given below with their periods in each mode.
 
    =====  ======  ======  =====  ===========  ==================  =====================
    Clock  func    shift   Duty   Uncertainty  Driver assumed      Mean register arrival
-                                 setup, hold                      SS, TT, FF (run 6)
+                                 setup, hold                      SS, TT, FF (run 8)
    =====  ======  ======  =====  ===========  ==================  =====================
-   clk    889 ps  10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   348.2, 259.7, 212.0 ps
-   pclk   10 ns   10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   150.7, 110.0, 88.2 ps
+   clk    889 ps  10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   337.9, 251.3, 204.5 ps
+   pclk   10 ns   10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   150.5, 109.7, 87.8 ps
    =====  ======  ======  =====  ===========  ==================  =====================
 
 The duty cycle is that of the SDC's default waveform. The chip must keep
@@ -360,7 +360,7 @@ are given below.
 
 ``make views`` writes the hand-off views of the routed database into
 ``build/views`` and checks that the LEF, both Liberty models and the
-netlist list every port of the database. On run 6 it found all 353 ports in
+netlist list every port of the database. On run 8 it found all 353 ports in
 each. The views are listed below.
 
 .. table:: Views
@@ -412,39 +412,28 @@ The SRAM has only a typical view (TT, 0.7 V, 25 C), and the flow and both
 block models read that view at every corner. The SS and FF models therefore
 carry the SRAM arcs of the typical view, widened by the doubled derate
 above in place of slow and fast SRAM data. ``signoff/feq.toml`` sets no
-derate of its own for the macro. The SRAM power (49.3 mW of the 87.5 mW
-workload total at TT in run 6) and every figure built on it, such as the IR
+derate of its own for the macro. The SRAM power (49.3 mW of the 87.7 mW
+workload total at TT in run 8) and every figure built on it, such as the IR
 drop in section 2.2, are estimates.
 
 6. Known limits of this release
 ===============================
 
-The items below are open in ``signoff/pending`` with the figures of run 6.
-The next routed run replaces these figures.
+Sign-off passes on run 8. One target of the specification is missed, and
+it stands in ``signoff/pending`` with the figures of run 8.
 
-.. table:: Open items, run 6
+.. table:: Open items, run 8
 
    ===========================  ==========================================================
    Key                          Figure and cause
    ===========================  ==========================================================
-   ``feq:clocks:port_skew/*``   Port registers up to 87.4 ps from the mean clock arrival
-                                at SS against 44.45 ps, 45 of 261 (worst
-                                ``u_front/u_fft_in/push_data[40]``, 435.5 ps against
-                                348.2 ps). The leaves of the stream pin registers in the
-                                west and north-west hang about 77 to 85 um of wire from
-                                their parent buffer. Setup and hold at every port still
-                                pass in both modes
-   ``feq:electrical:slew/*``    18 pins at FF up to 326.2 ps against 320 ps, on inputs of
-                                the output queue (``u_back/u_output``). Repair at a 20%
-                                slew margin before routing left them over after it
-   ``feq:rebuilt``              ``views/`` holds no views of this layout yet. They are
-                                committed from the run that builds it
-                                (``make views-commit``)
-   ``power_partial_ratio``      Partial load (every data subcarrier at 4 bits) at 75.8%
-                                of full load against 65% (28.93 of 38.16 mW, routed
+   ``power_partial_ratio``      Partial load (every data subcarrier at 4 bits) at 76.0%
+                                of full load against 65% (29.15 of 38.36 mW, routed
                                 netlist with SPEF, TT), mixed loads of 1 to 4 bits at
-                                72.6%. Of the partial load, 14.5 mW does not follow the
-                                load (equalizer lanes and their tree 7.4 mW, clock trunk
-                                2.0 mW, front units 3.0 mW, hold buffers and top cells
-                                2.1 mW)
+                                72.8%. About 14.5 mW of the partial load does not follow
+                                the load (equalizer lanes and their tree, clock trunk,
+                                front units, hold buffers and top cells)
    ===========================  ==========================================================
+
+Setup at SS (+1.4 ps) and hold at FF (+4.5 ps) have little margin, so the
+chip should keep the port budgets of section 4 exactly.

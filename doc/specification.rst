@@ -585,3 +585,41 @@ The rails stop at the keep-out because its rows are cut. Vias from M6 to M7
 use a cut pitch of 0.078 um and from M8 to M9 of 0.114 um, because the
 default via arrays break the kit's via spacing rules. Static IR drop must
 stay within 3% per rail, with 3 mW taken for each SRAM.
+
+9. Power
+========
+
+Standard-cell power is judged at TT (0.7 V, 25 C) on the routed netlist
+with its extracted parasitics and the activity of the testbench's
+workloads, without glitches. The workloads are given below.
+
+.. table:: Power workloads
+
+   =============  ===============================================================
+   Workload       Bench run
+   =============  ===============================================================
+   Full load      ``workload``: back-to-back 1024-QAM bursts
+   Partial load   ``partial4``: every data subcarrier at 4 bits, standard pilots,
+                  the most demanding burst of the class that the bench drives
+   Mixed partial  ``partial``: loads drawn from 1 to 4, reported beside it
+   Idle           ``idle``: no burst, clocks running
+   =============  ===============================================================
+
+Idle power must stay within 15% and partial-load power within 65% of full
+load, and at least 90% of the flip-flops must be behind clock gates. The
+eight SRAMs are reported apart, and their figures are estimates, because
+their only model is typical. The figures of run 8 are given below.
+
+.. table:: Power of run 8, TT
+
+   =============  ==============  =============  ================
+   Workload       Standard cells  Ratio to full  SRAMs, estimate
+   =============  ==============  =============  ================
+   Full load      38.36 mW        100%           25.24 mW
+   Partial load   29.15 mW        76.0%          25.24 mW
+   Mixed partial  27.91 mW        72.8%          25.24 mW
+   Idle           3.21 mW         8.4%           25.24 mW
+   =============  ==============  =============  ================
+
+Partial load misses its limit. 95.8% of the flip-flops are behind clock
+gates.

@@ -2,9 +2,9 @@
 .. power_partial.rst   Partial-load power: analysis and attempts
 .. ====================================================================
 
-=====================================
+=======================================
 Partial-load power, analysis and trials
-=====================================
+=======================================
 
 The specification limits standard-cell power at partial load to 65% of
 full load, where partial load is a burst whose subcarriers are all loaded at
@@ -61,7 +61,7 @@ Trials
    ===  =============================================  =================================  ========================  ==========
    No.  Change                                         Measured on                        Result                    Kept
    ===  =============================================  =================================  ========================  ==========
-   1    Demapper slot registers hold while their       Synthesized netlist of 406b3b3      Mixed 76.4% to 69.3%,     Yes
+   1    Demapper slot registers hold while their       Synthesized netlist of 406b3b3     Mixed 76.4% to 69.3%,     Yes
         label bit is unused (406b3b3)                  (``power_estimate.rst``)           full +1.49 mW
    2    Rotator stages hold for pilots and unused      Synthesized netlist                Rotator at partial        No
         subcarriers                                    (``power_estimate.rst``)           1.31 to 1.73 mW
@@ -88,8 +88,11 @@ its low products would need a reset into the rotator.
 Status
 ======
 
-The limit is missed after four trials. The best figure is that of run 6
-with trial 1, 75.8% at ``partial4`` (72.6% mixed). Most of the partial load
+The limit is missed after four trials. On run 8, whose tree and repair
+changed but whose RTL did not, ``make check-power`` gave full load
+38.362 mW, ``partial4`` 29.153 mW (76.0%), mixed 27.911 mW (72.8%) and idle
+3.210 mW (8.4%). The best figure is that of run 6 with trial 1, 75.8% at
+``partial4`` (72.6% mixed). Most of the partial load
 is work that the specification fixes at every load, so the ratio will not
 reach 65% without a change of the back half's architecture, such as sharing
 one rotator lane between both subcarriers at loads of 4 bits or fewer.

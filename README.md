@@ -8,20 +8,22 @@ pilots, and sends 5-bit max-log LLRs for BPSK to 1024-QAM to the LDPC decoder.
 The datapath runs at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C, and the APB
 slave at 100 MHz.
 
-![Routed layout](runs/frozen_route.png)
+![Routed layout](runs/run8_route.png)
 
-The picture is the routed layout of the frozen RTL (run 6 of
-`runs/index.rst`), drawn from its database by `make picture-final
-FLOW_VARIANT=frozen`: table macros T0 to T3 along the north edge, symbol
-buffer macros S0 to S3 along the south edge, standard cells coloured by unit,
-the keep-out in the north-east corner and the pins on their edges. The
-supply mesh is left out.
+The picture is the routed layout of run 8 (`runs/index.rst`), drawn from its
+database by `make picture-final`: table macros T0 to T3 along the north
+edge, symbol buffer macros S0 to S3 along the south edge, standard cells
+coloured by unit, the keep-out in the north-east corner and the pins on
+their edges. The supply mesh is left out.
 
-**Status: not signed off.** `make signoff FLOW_VARIANT=frozen` ran the whole `signoff run` in
-both modes and the own checks on the routed layout of the frozen RTL (run
-6). It ended `SIGNOFF OPEN` and `OWN OPEN`: 26 sign-off checks pass, and
-`clocks` (port-register spread), `electrical` (18 data pins at FF) and the
-partial-load power ratio are open in `signoff/pending`.
+**Status: sign-off passes, the block is not complete.** Run 8 routed the
+frozen RTL (406b3b3) with the flow of a99665d from the placement of run 7
+(977f521, whose placement inputs are unchanged), and `signoff run
+signoff/feq.toml --record` on it at 88097c4 gave `SIGNOFF PASS` (29 passed). The own
+checks gave `OWN OPEN`: the partial-load power target is missed (76.0% of
+full load at 4 bits a subcarrier against 65%, `runs/power_partial.rst`).
+Release 1.0, a `make signoff` from a clean checkout of one commit followed
+by `signoff run --release`, has not been run.
 
 **RTL freeze: commit 406b3b3.** From this commit on, an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
@@ -30,22 +32,24 @@ commit. The outline was fixed from the frozen scan netlist at 52% and
 
 ## Targets and results
 
-The figures come from `make signoff FLOW_VARIANT=frozen` on run 6 (RTL 406b3b3, flow of
-f7f15a3, checks of b544ace), recorded in `runs/frozen_route.rst` and `runs/signoff.csv`.
-The block is flat, so its flat timing is the level's own timing.
+The figures come from run 8 (RTL 406b3b3, flow of a99665d, checks of
+88097c4), recorded in `runs/clock_tree.rst`, `runs/run8_signoff.txt` and
+`runs/signoff.csv`. The power ratios come from `make check-power` on the
+same layout. The block is flat, so its flat timing is the level's own
+timing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 512 cycles a symbol | 512 | bench `workload` |
 | Latency, last input to last LLR of a symbol | 600 cycles | 566 | bench `workload`, every symbol |
 | Idle input cycles between bursts | 4 | 0 | bench `workload` |
-| Setup at SS, 5% OCV, func | 0 ps | +12.6 ps | `signoff` slack |
-| Hold at FF, 5% OCV, func and shift | 0 ps | +10.9 ps | `signoff` slack |
-| Setup at SS, shift | 0 ps | +622 ps | `signoff` slack |
-| Clock pin slew at TT | 60 ps | 48.3 ps | `signoff` clocks |
-| Port registers around the mean clock arrival | 44.45 ps (5%) | 87.4 ps at SS, 45 of 261, **missed** | `signoff` clocks |
-| Data slew | 320 ps | 326.2 ps at FF on 18 pins, **missed** | `signoff` electrical |
-| Mean clock insertion, register skew at SS | 445 ps, 178 ps | 348.2 ps, 139.5 ps | `make check-clocks` |
+| Setup at SS, 5% OCV, func | 0 ps | +1.4 ps | `signoff` slack |
+| Hold at FF, 5% OCV, func and shift | 0 ps | +4.5 ps | `signoff` slack |
+| Setup at SS, shift | 0 ps | +616.6 ps | `signoff` slack |
+| Clock pin slew at TT | 60 ps | 48.5 ps | `signoff` clocks |
+| Port registers around the mean clock arrival | 44.45 ps (5%) | 30.0 ps at SS, 0 of 261 over | `signoff` clocks |
+| Data slew | 320 ps | no pin over at SS, TT or FF | `signoff` electrical |
+| Mean clock insertion, register skew at SS | 445 ps, 178 ps | 338.0 ps, 100.2 ps | `make check-clocks` |
 | DRC, LVS, router markers | clean | passed, 0 markers | `signoff` drc, lvs, routing |
 | Final netlist against the synthesized one and the RTL | equal | equiv and rtl passed | `signoff` equiv, rtl |
 | Bench on synthesized and final netlists | pass | 24 of 24 runs | `signoff` gatesim |
@@ -53,15 +57,17 @@ The block is flat, so its flat timing is the level's own timing.
 | Outline | 1.25:1 at 52% | 192.726 x 154.170 um core, 51.6% at the floorplan | `make check-cells` |
 | Keep-out 18 x 18 um, no cells, no M1 to M4 | clean | clean | `make check-cells` |
 | Signal routing to M7, M8 and M9 power | as stated | M2 to M7 | `signoff` routing |
-| Static IR drop per rail, 3 mW a SRAM | 3% | 1.69% VDD, 1.08% VSS | `signoff` ir |
+| Static IR drop per rail, 3 mW a SRAM | 3% | 1.56% VDD, 1.24% VSS | `signoff` ir |
 | SLVT share of cells | 35% | 22.4% | `make check-cells` |
 | Flops behind clock gates | 90% | 95.8% | `make check-cells` |
-| Idle standard-cell power over full load | 15% | 7.8% (2.96 of 38.16 mW) | `make check-power` |
-| Partial-load standard-cell power over full load | 65% | 72.6% (27.69 of 38.16 mW), **missed** | `make check-power` |
-| Total power, workload, TT | | 87.5 mW (49.3 mW SRAM, an estimate) | `signoff` power |
-| Cells | about 50,000 planned, corrected to about 72,000 | 72,038 synthesized, 87,614 placed | `signoff` size, placement |
-| RTL line and branch coverage | 90% | 98.1% lines, 96.4% branches | `signoff` coverage |
-| Mutants caught | 85%, 70% of control | 86.7%, 90% | `signoff` mutants |
+| Idle standard-cell power over full load | 15% | 8.4% (3.21 of 38.36 mW) | `make check-power` |
+| Partial-load standard-cell power over full load, every data subcarrier at 4 bits | 65% | 76.0% (29.15 of 38.36 mW), **missed** | `make check-power` |
+| Partial load, loads 1 to 4 mixed | 65% | 72.8% (27.91 of 38.36 mW), **missed** | `make check-power` |
+| Total power, workload, TT | | 87.7 mW (49.3 mW SRAM, an estimate) | `signoff` power |
+| Cells | about 50,000 planned, corrected to about 72,000 | 72,038 synthesized, 86,705 placed | `signoff` size, placement |
+| RTL line and branch coverage | 90% | 98.1% lines, 97.5% branches | `signoff` coverage |
+| Mutants caught | 85%, 70% of control | 90%, 90% | `signoff` mutants |
+| Committed views against a rebuild | equal | 4 of 4 | `signoff` rebuilt |
 
 ## Layout of the repository
 
@@ -102,33 +108,36 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
 
 ## Building and signing off
 
-- `make signoff` builds the layout from a clean checkout (about 2 hours on 8
-  threads, 27 GB in detailed routing), runs `signoff run signoff/feq.toml
-  --record` (about 20 minutes), then the own checks: cells (SLVT share,
+- `make signoff` builds the layout from a clean checkout (about 2.5 hours
+  on 8 threads, 27 GB in detailed routing), writes the views, runs `signoff
+  run signoff/feq.toml --record` (about 20 minutes), then the own checks: cells (SLVT share,
   gated flops, utilization, outline, keep-out), clocks (mean insertion and
-  skew at each corner), scan shift, four-state reset, the placed floorplan,
+  skew at each corner), scan shift and chain order, four-state reset, the
+  placed floorplan,
   and standard-cell power of the routed netlist (`make check-power`). It
   ends with `OWN PASS`, `OWN OPEN` or `OWN FAIL` against `signoff/pending`.
   `make own-faults` shows each own check failing on a damaged input.
 - `make views` writes the hand-off views into `build/views`: GDS, LEF,
-  netlist, SDC, SPEF and Liberty at SS and FF (`doc/integration.rst`). On
-  run 6 it wrote all eight views, and its check found all 353 ports in each.
+  netlist, SDC, SPEF and Liberty at SS and FF (`doc/integration.rst`), and
+  checks their pins against the database. `make views-commit` copies the
+  LEF, both Liberty models and the SDC into `views/`, and every sign-off
+  run compares the committed files with a rebuild. The committed views
+  are those of run 8.
 - `FLOW_VARIANT=NAME` keeps a second layout beside the main one.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure and cause.
-Open at this commit:
+Each miss stands in `signoff/pending` with its figure and cause. Open at
+this commit:
 
-- `clocks`: stream pin registers along the west and north-west edges see
-  the clock up to 87.4 ps from the mean arrival at SS, against 44.45 ps.
-  Their leaves hang 77 to 85 um of wire from the parent buffer. A
-  routed-database ECO that buffers those feeds is the planned fix.
-- `electrical`: 18 input pins of the output queue reach 326.2 ps of slew at
-  FF, against 320 ps.
-- Partial-load power is 72.6% of full load, against 65%. The clock tree and
-  the equalizer lanes do the same work at every load, so the fix needs an
-  RTL change, which the freeze allows with this report as its reason.
+- Partial-load power: 76.0% (29.15 of 38.36 mW) of full load with every
+  data subcarrier at 4 bits, against 65%. About 14.5 mW of the partial load does not
+  follow the load: the equalizer lanes, which the specification keeps at
+  full precision, the ungated clock trunk, the front units and the hold
+  buffers. Four changes have been tried (`runs/power_partial.rst`), and
+  the limit needs a change of the back half's architecture.
+- Release 1.0 has not been built from a clean checkout of one commit, and
+  `signoff run --release` has not been run.
 
 ## Known weaknesses of the tests
 
@@ -168,3 +177,14 @@ Open at this commit:
   counted, and the SRAM figures come from a typical-only view.
 - `signoff rtl` rests 133 of its 26,736 compare points on random cycles
   rather than a proof.
+- Setup at SS (+1.4 ps) and hold at FF (+4.5 ps) of run 8 have little
+  margin, so a flow change that moves either needs a whole sign-off run.
+- Run 8 took its placement from run 7 rather than building it from its own
+  checkout. A clean-checkout run of one commit has not been made since
+  these changes.
+- A burst with every data subcarrier at 4 bits and no pilots is also a
+  partial load and carries about 3% more back-half work than `partial4`.
+  It has not been measured.
+- Signoff's IR analysis takes each SRAM's power from its typical-only
+  Liberty view on the workload, which is more than the 3 mW that the
+  specification assumes, so the drop that it reports is pessimistic.
