@@ -19,9 +19,10 @@ their edges. The supply mesh is left out.
 **Status: sign-off passes, the block is not complete.** Run 8 routed the
 frozen RTL (406b3b3) with the flow of a99665d from the placement of run 7
 (977f521, whose placement inputs are unchanged), and `signoff run
-signoff/feq.toml --record` on it at 88097c4 gave `SIGNOFF PASS` (29 passed). The own
-checks gave `OWN OPEN`: the partial-load power target is missed (76.0% of
-full load at 4 bits a subcarrier against 65%, `runs/power_partial.rst`).
+signoff/feq.toml --record` on it at 88097c4 gave `SIGNOFF PASS` (29
+passed). The own checks gave `OWN OPEN`: the partial-load power target is
+missed (76.0% of full load at 4 bits a subcarrier against 65%,
+`runs/power_partial.rst`).
 Release 1.0, a `make signoff` from a clean checkout of one commit followed
 by `signoff run --release`, has not been run.
 
