@@ -160,8 +160,8 @@ below.
    write of 1 clears it
    ``CONTROL`` written while a burst waits for a table  The new TABLE_WAIT applies from the next wait
    Core register access while ``rst_n`` is low          ``pslverr`` at once, no effect, no late write
-   Core register access when ``rst_n`` falls during it  ``pslverr`` if the reset reaches ``pclk`` before the
-                                                        acknowledge, else a normal end; either way
+   Core register access when ``rst_n`` falls during it  ``pslverr`` if the reset reaches ``pclk`` no later
+                                                        than the acknowledge, else a normal end; either way
                                                         ``CONTROL`` is reset, and no write lands after it
    ``rst_n`` alone during a burst                       Beats in flight are lost; the input and the
                                                         loader wait for the next ``first`` flag
