@@ -9,9 +9,10 @@ Mitchell-FEQ integration notes
 ``feq`` is the Mitchell-FEQ equalizer and soft demapper, delivered as one
 flat ASAP7 hard macro. Its datapath runs on ``clk`` at 889 ps and its APB
 slave on ``pclk`` at 10 ns. Each figure below names its run. Most come
-from the routed layout of run 8 (frozen RTL 406b3b3), whose sign-off
-passed, and the rest from run 6, whose macros, pins and scan chains were
-placed by the same scripts. Section 6 lists what is still open.
+from the routed layout of run 9, the release run of 1.0 (frozen RTL
+406b3b3, clean checkout of 70a33a1), whose sign-off passed, and the rest
+from run 6, whose macros, pins and scan chains were placed by the same
+scripts. Section 6 lists what is still open.
 
 1. Block
 ========
@@ -32,7 +33,7 @@ R0. The outline and contents are given below.
                         offset in the LEF)
    Orientation          R0. The LEF has no ``SYMMETRY`` statement, and the pin
                         edges and the keep-out corner below hold for R0 only
-   Standard cells       86,705 placed (run 8), 8,589 of them scan flip-flops
+   Standard cells       86,705 placed (run 9), 8,589 of them scan flip-flops
    SRAM macros          Eight ``fakeram_256x64``, 16.72 x 42.00 um each
    Signal routing       M2 to M7
    Supply routing       M1 and M2 rails, straps on M5 to M9, pins on M9
@@ -198,10 +199,10 @@ pins of each net.
 
 Static IR drop must stay within 3% per rail, and the drops of the block's
 grid and the chip's grid add at the block's pins. The block's own worst
-drop in the sign-off of run 8 and the share left for the chip are given
+drop in the sign-off of run 9 and the share left for the chip are given
 below.
 
-.. table:: Static IR drop, run 8
+.. table:: Static IR drop, run 9
 
    =====  ========================  ======  ============================
    Rail   Block's own worst drop    Limit   Left for the chip grid
@@ -230,7 +231,7 @@ The clocks are given below with their periods in each mode.
 
    =====  ======  ======  =====  ===========  ==================  =====================
    Clock  func    shift   Duty   Uncertainty  Driver assumed      Mean register arrival
-                                 setup, hold                      SS, TT, FF (run 8)
+                                 setup, hold                      SS, TT, FF (run 9)
    =====  ======  ======  =====  ===========  ==================  =====================
    clk    889 ps  10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   337.9, 251.3, 204.5 ps
    pclk   10 ns   10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   150.5, 109.7, 87.8 ps
@@ -360,7 +361,7 @@ are given below.
 
 ``make views`` writes the hand-off views of the routed database into
 ``build/views`` and checks that the LEF, both Liberty models and the
-netlist list every port of the database. On run 8 it found all 353 ports in
+netlist list every port of the database. On run 9 it found all 353 ports in
 each. The views are listed below.
 
 .. table:: Views
@@ -413,16 +414,16 @@ block models read that view at every corner. The SS and FF models therefore
 carry the SRAM arcs of the typical view, widened by the doubled derate
 above in place of slow and fast SRAM data. ``signoff/feq.toml`` sets no
 derate of its own for the macro. The SRAM power (49.3 mW of the 87.7 mW
-workload total at TT in run 8) and every figure built on it, such as the IR
+workload total at TT in run 9) and every figure built on it, such as the IR
 drop in section 2.2, are estimates.
 
 6. Known limits of this release
 ===============================
 
-Sign-off passes on run 8. One target of the specification is missed, and
-it stands in ``signoff/pending`` with the figures of run 8.
+Sign-off passes on run 9. One target of the specification is missed, and
+it stands in ``signoff/pending`` with the figures of run 9.
 
-.. table:: Open items, run 8
+.. table:: Open items, run 9
 
    ===========================  ==========================================================
    Key                          Figure and cause

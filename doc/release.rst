@@ -12,10 +12,10 @@ Mitchell-FEQ release notes
 Release 1.0 is the frozen RTL of commit 406b3b3 implemented as one flat
 ASAP7 hard macro of 197.046 x 158.490 um with eight ``fakeram_256x64``
 SRAMs, at 889 ps on ``clk`` and 10 ns on ``pclk``. Its layout is that of
-run 8 (``runs/index.rst``). The release run, a ``make signoff`` from a
-clean checkout of one commit followed by ``signoff run signoff/feq.toml
---release``, has not been made, so 1.0 is a candidate and this note gives
-the figures of run 8.
+run 9, the release run (``runs/release.rst``): a ``make signoff`` from a
+clean checkout of commit 70a33a1, followed by ``signoff run
+signoff/feq.toml --release`` on the same checkout. The commits after
+70a33a1 change only documents and run records.
 
 1.1 Contents
 ------------
@@ -46,24 +46,25 @@ its parts.
 2. Sign-off
 ===========
 
-``signoff run signoff/feq.toml --record`` on run 8, with the views of that
-run committed, gave the verdict below. The own checks of ``make
-signoff-only`` gave the second line.
+The verdicts of run 9 are given below: the sign-off of ``make signoff``
+(``signoff run --record``), its own checks, and the release run.
 
 .. code-block:: text
 
    SIGNOFF PASS feq: 29 passed; not applicable: frozen, antenna, levels, faults, record
    OWN OPEN (power_partial_ratio pending)
+   SIGNOFF PASS feq: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The main figures are in the README and in ``runs/signoff.csv``. Setup at
-SS is +1.4 ps and hold at FF +4.5 ps, both with 5% OCV on extracted
-parasitics.
+The lines of each check are in ``runs/release_signoff.txt``, and the main
+figures in the README and in ``runs/signoff.csv``. Setup at SS is +1.4 ps
+and hold at FF +4.5 ps, both with 5% OCV on extracted parasitics. The
+views that run 9 rebuilt equal the committed ones byte for byte.
 
 3. Open items
 =============
 
-One target of the specification is missed, and the release procedure has
-not been run. Both are listed below, with figures of run 8.
+One target of the specification is missed. It is listed below with the
+figures of run 9.
 
 .. table:: Open items of release 1.0
 
@@ -72,8 +73,6 @@ not been run. Both are listed below, with figures of run 8.
    ==================================  ==============================  ==================================================
    Partial-load standard-cell power    76.0% of full load at 4 bits    About 14.5 mW of partial load does not follow the
                                        a subcarrier, against 65%       load; four changes tried (``runs/power_partial.rst``)
-   Release run                         not made                        ``make signoff`` from a clean checkout and
-                                                                       ``signoff run --release`` are still to run
    ==================================  ==============================  ==================================================
 
 4. Rebuilding
@@ -88,7 +87,8 @@ README lists. ``build/`` may be a link to a cache folder.
    signoff run signoff/feq.toml --release
    make views-commit                     # only after a change of the layout
 
-``make signoff`` takes about 2.5 hours on 8 threads and 27 GB of memory in
-detailed routing. The flow runs with a fixed thread count of 8, because its
+``make signoff`` took 3 hours 10 minutes in run 9 on 8 threads, of which
+the flow took 2 hours 18 minutes and detailed routing 82 minutes at 27.5 GB
+of memory. The flow runs with a fixed thread count of 8, because its
 results repeat exactly only at a fixed count, and the committed views are
 compared with the rebuilt ones at every sign-off run.

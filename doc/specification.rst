@@ -608,9 +608,10 @@ workloads, without glitches. The workloads are given below.
 Idle power must stay within 15% and partial-load power within 65% of full
 load, and at least 90% of the flip-flops must be behind clock gates. The
 eight SRAMs are reported apart, and their figures are estimates, because
-their only model is typical. The figures of run 8 are given below.
+their only model is typical. The figures of run 9, the release run, are
+given below.
 
-.. table:: Power of run 8, TT
+.. table:: Power of run 9, TT
 
    =============  ==============  =============  ================
    Workload       Standard cells  Ratio to full  SRAMs, estimate

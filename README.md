@@ -8,23 +8,25 @@ pilots, and sends 5-bit max-log LLRs for BPSK to 1024-QAM to the LDPC decoder.
 The datapath runs at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C, and the APB
 slave at 100 MHz.
 
-![Routed layout](runs/run8_route.png)
+![Routed layout](runs/release_route.png)
 
-The picture is the routed layout of run 8 (`runs/index.rst`), drawn from its
-database by `make picture-final`: table macros T0 to T3 along the north
-edge, symbol buffer macros S0 to S3 along the south edge, standard cells
-coloured by unit, the keep-out in the north-east corner and the pins on
-their edges. The supply mesh is left out.
+The picture is the routed layout of run 9, the release run
+(`runs/release.rst`), drawn from its database by `make picture-final`:
+table macros T0 to T3 along the north edge, symbol buffer macros S0 to S3
+along the south edge, standard cells coloured by unit, the keep-out in the
+north-east corner and the pins on their edges. The supply mesh is left
+out.
 
-**Status: sign-off passes, the block is not complete.** Run 8 routed the
-frozen RTL (406b3b3) with the flow of a99665d from the placement of run 7
-(977f521, whose placement inputs are unchanged), and `signoff run
-signoff/feq.toml --record` on it at 88097c4 gave `SIGNOFF PASS` (29
-passed). The own checks gave `OWN OPEN`: the partial-load power target is
-missed (76.0% of full load at 4 bits a subcarrier against 65%,
-`runs/power_partial.rst`).
-Release 1.0, a `make signoff` from a clean checkout of one commit followed
-by `signoff run --release`, has not been run.
+**Status: release 1.0, sign-off passes, the block is not complete.** Run 9
+is the release run: `make signoff` from a clean checkout of 70a33a1 (RTL
+406b3b3, flow of a99665d), then `signoff run signoff/feq.toml --release` on
+the same checkout. The sign-off inside `make signoff` gave `SIGNOFF PASS`
+(29 passed), and the release run gave `SIGNOFF PASS` (30 passed, the
+record included). The own checks gave `OWN OPEN`, because the partial-load
+power target is missed (76.0% of full load at 4 bits a subcarrier against
+65%, `runs/power_partial.rst`). The verdicts and their lines are in
+`runs/release.rst` and `runs/release_signoff.txt`. The commits after
+70a33a1 change only documents and run records.
 
 **RTL freeze: commit 406b3b3.** From this commit on, an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
@@ -33,11 +35,12 @@ commit. The outline was fixed from the frozen scan netlist at 52% and
 
 ## Targets and results
 
-The figures come from run 8 (RTL 406b3b3, flow of a99665d, checks of
-88097c4), recorded in `runs/clock_tree.rst`, `runs/run8_signoff.txt` and
-`runs/signoff.csv`. The power ratios come from `make check-power` on the
-same layout. The block is flat, so its flat timing is the level's own
-timing.
+The figures come from run 9 (clean checkout of 70a33a1), recorded in
+`runs/release.rst`, `runs/release_signoff.txt` and `runs/signoff.csv`.
+The power ratios come from `make check-power` in the same run. Every
+figure equals that of run 8, whose placement and tree run 9 rebuilt
+instance for instance. The block is flat, so its flat timing is the level's
+own timing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -109,9 +112,10 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
 
 ## Building and signing off
 
-- `make signoff` builds the layout from a clean checkout (about 2.5 hours
-  on 8 threads, 27 GB in detailed routing), writes the views, runs `signoff
-  run signoff/feq.toml --record` (about 20 minutes), then the own checks: cells (SLVT share,
+- `make signoff` builds the layout from a clean checkout (2 hours 18
+  minutes in run 9 on 8 threads, 27.5 GB in detailed routing), writes the
+  views, runs `signoff run signoff/feq.toml --record` (about 20 minutes),
+  then the own checks (about 30 minutes): cells (SLVT share,
   gated flops, utilization, outline, keep-out), clocks (mean insertion and
   skew at each corner), scan shift and chain order, four-state reset, the
   placed floorplan,
@@ -123,7 +127,7 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
   checks their pins against the database. `make views-commit` copies the
   LEF, both Liberty models and the SDC into `views/`, and every sign-off
   run compares the committed files with a rebuild. The committed views
-  are those of run 8.
+  were written from run 8, and run 9 rebuilt them byte for byte.
 - `FLOW_VARIANT=NAME` keeps a second layout beside the main one.
 
 ## Open items
@@ -137,8 +141,6 @@ this commit:
   full precision, the ungated clock trunk, the front units and the hold
   buffers. Four changes have been tried (`runs/power_partial.rst`), and
   the limit needs a change of the back half's architecture.
-- Release 1.0 has not been built from a clean checkout of one commit, and
-  `signoff run --release` has not been run.
 
 ## Known weaknesses of the tests
 
@@ -146,7 +148,8 @@ this commit:
   estimator is now killed: the notch run ends with four bursts whose pilot
   angle difference lands on, and just below, a rounding tie of the slope,
   and `test_estimator_slope_rounding` checks the model there. The other
-  five survive, for these reasons:
+  five survive in run 9 too (survivors 3, 13, 27, 106 and 109 of
+  `signoff` mutants), for these reasons:
   - The table queue's ready sum (`rtl/feq_input_fifo.sv:101`) is
     equivalent. The sum is 3 bits wide, and forcing its bit 0 high maps 0
     to 1 and 2 to 3, which stay within 3, and 4 to 5 and 6 to 7, which stay
@@ -178,11 +181,8 @@ this commit:
   counted, and the SRAM figures come from a typical-only view.
 - `signoff rtl` rests 133 of its 26,736 compare points on random cycles
   rather than a proof.
-- Setup at SS (+1.4 ps) and hold at FF (+4.5 ps) of run 8 have little
+- Setup at SS (+1.4 ps) and hold at FF (+4.5 ps) of run 9 have little
   margin, so a flow change that moves either needs a whole sign-off run.
-- Run 8 took its placement from run 7 rather than building it from its own
-  checkout. A clean-checkout run of one commit has not been made since
-  these changes.
 - A burst with every data subcarrier at 4 bits and no pilots is also a
   partial load and carries about 3% more back-half work than `partial4`.
   It has not been measured.
