@@ -111,6 +111,8 @@ VIEWS_GDS     ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_SDC     ?= $(FLOW_RESULTS)/6_final.sdc
 VIEWS_THREADS := 2
 
+# write_timing_model orders the timing groups of a pin timed against both
+# clocks at random, so order_liberty.py fixes their order.
 VIEWS_SESSION = FEQ_VIEWS_CORNER=$(1) FEQ_VIEWS_ODB=$(VIEWS_ODB) FEQ_VIEWS_SDC=$(VIEWS_SDC) \
   FEQ_VIEWS_DIR=$(VIEWS_DIR) FEQ_VIEWS_WORK=$(VIEWS_WORK) \
   openroad -no_init -threads $(VIEWS_THREADS) -exit flow/views.tcl > $(VIEWS_WORK)/views_$(1).log 2>&1 || \
@@ -133,6 +135,7 @@ $(VIEWS_DIR)/feq_SS.lib $(VIEWS_DIR)/feq_SS.spef $(VIEWS_DIR)/feq.lef $(VIEWS_DI
 	mkdir -p $(VIEWS_WORK)
 	rm -f $(VIEWS_DIR)/feq_SS.lib $(VIEWS_DIR)/feq_SS.spef $(VIEWS_DIR)/feq.lef $(VIEWS_DIR)/feq.v
 	$(call VIEWS_SESSION,SS)
+	$(PYTHON_EXE) scripts/order_liberty.py $(VIEWS_DIR)/feq_SS.lib
 
 # The fast session waits for the slow one, so that make -j keeps the
 # views within their two threads.
@@ -141,6 +144,7 @@ $(VIEWS_DIR)/feq_FF.lib $(VIEWS_DIR)/feq_FF.spef &: \
 	mkdir -p $(VIEWS_WORK)
 	rm -f $(VIEWS_DIR)/feq_FF.lib $(VIEWS_DIR)/feq_FF.spef
 	$(call VIEWS_SESSION,FF)
+	$(PYTHON_EXE) scripts/order_liberty.py $(VIEWS_DIR)/feq_FF.lib
 
 views: $(VIEWS_DIR)/feq.gds $(VIEWS_DIR)/feq.sdc $(VIEWS_DIR)/feq_SS.lib $(VIEWS_DIR)/feq_FF.lib
 	$(VIEWS_CHECK) $(VIEWS_DIR)
@@ -155,14 +159,48 @@ views-commit: views
 	mkdir -p views
 	cd $(VIEWS_DIR) && cp $(VIEWS_KEPT) $(CURDIR)/views/
 
-# The check must fail on damaged copies of the Liberty and the LEF.
+# The check must fail on damaged copies of the Liberty and the LEF, and on
+# the LEF of release 1.0, which obstructs M1 to M4 over the keep-out.
+VIEWS_OLD_LEF := tests/cases/views_1_0/feq.lef.gz
+
 views-fault: views
-	rm -rf $(VIEWS_WORK)/fault
+	rm -rf $(VIEWS_WORK)/fault $(VIEWS_WORK)/fault_1_0
 	$(PYTHON_EXE) tests/faults/damage_views.py --views $(VIEWS_DIR) --damaged $(VIEWS_WORK)/fault
 	$(VIEWS_CHECK) $(VIEWS_WORK)/fault > $(VIEWS_WORK)/fault.txt 2>&1; \
 	  status=$$?; cat $(VIEWS_WORK)/fault.txt; \
 	  test $$status -ne 0 && grep -q "feq_SS.lib does not list port fft_tvalid" $(VIEWS_WORK)/fault.txt && \
 	  grep -q "feq.lef has no pin irq" $(VIEWS_WORK)/fault.txt
+	mkdir -p $(VIEWS_WORK)/fault_1_0
+	for view in $(VIEWS_DIR)/feq*; do ln -s $$view $(VIEWS_WORK)/fault_1_0/; done
+	rm $(VIEWS_WORK)/fault_1_0/feq.lef
+	gzip -dc $(VIEWS_OLD_LEF) > $(VIEWS_WORK)/fault_1_0/feq.lef
+	$(VIEWS_CHECK) $(VIEWS_WORK)/fault_1_0 > $(VIEWS_WORK)/fault_1_0.txt 2>&1; \
+	  status=$$?; cat $(VIEWS_WORK)/fault_1_0.txt; \
+	  test $$status -ne 0 && grep -q "feq.lef has 21 obstruction shapes on M4 in the keep-out" $(VIEWS_WORK)/fault_1_0.txt
+	FEQ_ODB=$(VIEWS_ODB) FEQ_DAMAGED_ODB=$(VIEWS_WORK)/keepout.odb \
+	  openroad -no_init -exit tests/faults/damage_keepout.tcl > $(VIEWS_WORK)/keepout.log 2>&1
+	openroad -python scripts/check_views.py --odb $(VIEWS_WORK)/keepout.odb --views $(VIEWS_DIR) \
+	  > $(VIEWS_WORK)/keepout.txt 2>&1; \
+	  status=$$?; cat $(VIEWS_WORK)/keepout.txt; rm -f $(VIEWS_WORK)/keepout.odb; \
+	  test $$status -ne 0 && grep -q "the database has a shape of VSS on M3 in the keep-out" $(VIEWS_WORK)/keepout.txt
+
+# A model whose scan_en groups come in the other order must return to the
+# committed order.
+VIEWS_ORDER_WORK := $(CURDIR)/build/views_order
+
+.PHONY: views-order
+
+views-order:
+	rm -rf $(VIEWS_ORDER_WORK)
+	mkdir -p $(VIEWS_ORDER_WORK)
+	for corner in SS FF; do \
+	  model=$(VIEWS_ORDER_WORK)/feq_$$corner.lib; \
+	  $(PYTHON_EXE) tests/faults/swap_timing.py views/feq_$$corner.lib $$model || exit 1; \
+	  if cmp -s $$model views/feq_$$corner.lib; then echo "views-order: the swapped $$corner model equals the committed one"; exit 1; fi; \
+	  $(PYTHON_EXE) scripts/order_liberty.py $$model || exit 1; \
+	  cmp $$model views/feq_$$corner.lib || exit 1; \
+	  echo "views-order: the swapped $$corner model is back in the committed order"; \
+	done
 
 # --------------------------------------------------------------------
 # Model, bench and checks
@@ -205,7 +243,7 @@ check-floorplan-fault: global-place
 early-global: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
 
-ci: model signoff-function check-floorplan check-floorplan-fault early-global
+ci: model views-order signoff-function check-floorplan check-floorplan-fault early-global
 
 # --------------------------------------------------------------------
 # Power estimate

@@ -12,7 +12,9 @@ slave on ``pclk`` at 10 ns. Each figure below names its run. Most come
 from the routed layout of run 9, the release run of 1.0 (frozen RTL
 406b3b3, clean checkout of 70a33a1), whose sign-off passed, and the rest
 from run 6, whose macros, pins and scan chains were placed by the same
-scripts. Section 6 lists what is still open.
+scripts. The hand-off views are those of release 1.0.1, which ``make
+views`` writes from the same routed database. Section 6 lists what is
+still open.
 
 1. Block
 ========
@@ -63,7 +65,7 @@ the routed database are given below.
 
 The north-east corner of the die is kept free for the chip's process
 monitor. The block has no cells and no M1 to M4 shapes of any net there,
-as the table below sets out.
+and its LEF has no shape below M5 there, as the table below sets out.
 
 .. table:: Keep-out
 
@@ -74,43 +76,76 @@ as the table below sets out.
    Cells                None. A hard placement blockage covers it, and the rows
                         are cut back to its edge, so taps, endcaps and the M1
                         and M2 rails stop there
-   M1 to M4             No shapes. Obstructions on M1 to M4 cover the whole
-                        square in the database and in the LEF
+   M1 to M4             No shapes. In the routed database, obstructions on M1
+                        to M4 cover the square and keep the block's router out.
+                        The LEF has no obstruction and no pin there on M1 to
+                        M4, nor on the implant layers
    M5 to M9             VDD and VSS straps of the block cross it on M5 to M9,
                         with their vias, and one VDD pin on M9 (x 179.360 to
-                        180.960) runs through it. No signal wire enters it
+                        180.960) runs through it. No signal wire enters it.
+                        The LEF keeps these shapes as obstructions and pin
    ===================  =======================================================
 
-A monitor placed in the keep-out overlaps those obstructions, so the chip
-flow must let the monitor's
-cells and wires through that obstruction, for example with a cut-out in the
-chip's copy of the abstract.
+The monitor's cells and its wires on M1 to M4 can therefore be placed in
+the square against the block's abstract as it stands, and its wires above
+M4 must avoid the block's straps there. The block's own shapes below M5
+stop short of the square's edge. The closest approach on each layer,
+measured by the view check of ``make views`` on the routed database of
+run 9, is given below.
+
+.. table:: Closest block shape to the keep-out
+
+   =====  ============  ===========================================  ==============
+   Layer  Gap (um)      Closest shape                                Minimum spacing
+   =====  ============  ===========================================  ==============
+   M1     0.036         VDD rails of the rows west of the square     0.018
+   M2     0.036         VDD rails of the rows west of the square     0.018
+   M3     0.073         VSS via pads below the M5 straps, south      0.018
+   M4     0.078         VSS via pads below the M5 straps, south      0.024
+   =====  ============  ===========================================  ==============
+
+Every gap is wider than the minimum spacing of its layer in the technology
+LEF, so the monitor's shapes may reach the square's edge on M1 to M4 as
+far as the minimum spacing rule goes. The chip's own DRC of the monitor
+against the block's GDS decides the other rules.
 
 1.2 Obstructions in the LEF
 ---------------------------
 
 ``write_abstract_lef`` keeps the block's own shapes as obstructions rather
-than covering whole layers. The table gives the share of the die that each
-layer's obstructions cover.
+than covering whole layers. ``flow/views.tcl`` removes the keep-out
+obstructions of the database before it writes the abstract, in its own
+session, and the routed database on disk is not changed. The table gives
+the share of the die that each layer's obstructions cover in the LEF of
+release 1.0.1, as the view check printed it for run 9's database, with
+that of release 1.0 beside it.
 
 .. table:: LEF obstructions
 
-   ======================  ==========
-   Layer                   Die area
-   ======================  ==========
-   M1                      93.6%
-   M2                      95.2%
-   M3                      76.3%
-   M4                      67.9%
-   M5                      17.1%
-   M6                      27.9%
-   M7                      13.8%
-   M8                      20.7%
-   M9                      21.3%
-   LVTN, LVTP              16.4%
-   RVTN, RVTP              13.9%
-   SLVTN, SLVTP            6.9%
-   ======================  ==========
+   ======================  ===========  ===========
+   Layer                   1.0.1        1.0
+   ======================  ===========  ===========
+   M1                      92.5%        93.6%
+   M2                      94.2%        95.2%
+   M3                      75.4%        76.4%
+   M4                      66.9%        68.0%
+   M5                      17.6%        17.6%
+   M6                      28.3%        28.3%
+   M7                      13.8%        13.8%
+   M8                      20.7%        20.7%
+   M9                      21.3%        21.3%
+   LVTN, LVTP              16.5%        16.5%
+   RVTN, RVTP              13.8%        13.8%
+   SLVTN, SLVTP            6.9%         6.9%
+   ======================  ===========  ===========
+
+In the square, the LEF of release 1.0 had 26 obstruction rectangles on M1
+to M4 (2 on M1, 2 on M2, 1 on M3 and 21 on M4), and that of release 1.0.1
+has none. Above M4 both have the same 16 rectangles there (6 on M5, 6 on
+M6, 2 on M7, 1 on M8 and 1 on M9) and the VDD pin on M9. The two LEF files
+differ only in M1 to M4 obstruction rectangles that reach to within 0.9 um
+of the square, because the writer no longer merges the block's shapes
+there with the keep-out obstructions.
 
 M8 and M9 hold only the supply mesh, and the layers above M4 leave gaps between the block's
 wires and straps, in which a chip router can pass over the block. The
@@ -360,9 +395,13 @@ are given below.
 ========
 
 ``make views`` writes the hand-off views of the routed database into
-``build/views`` and checks that the LEF, both Liberty models and the
-netlist list every port of the database. On run 9 it found all 353 ports in
-each. The views are listed below.
+``build/views`` and checks them against the database. The check requires
+every port of the database in the LEF, both Liberty models and the netlist
+(all 353 on run 9), and no LEF shape below M5 in the keep-out, and it
+fails on any shape of the database below M5 inside the keep-out.
+``make views-fault`` shows it failing on damaged views, on the LEF of
+release 1.0 (``tests/cases/views_1_0``) and on a database with a wire drawn
+into the keep-out. The views are listed below.
 
 .. table:: Views
 
@@ -370,7 +409,7 @@ each. The views are listed below.
    File             Corner                 Written by                                     Committed
    ===============  =====================  =============================================  =========
    ``feq.gds``      all                    Copy of the flow's final GDS                   no
-   ``feq.lef``      all                    ``write_abstract_lef``, SS run                 yes
+   ``feq.lef``      all                    ``write_abstract_lef``, SS run, keep-out free  yes
    ``feq.v``        all                    ``write_verilog`` without filler, tap, endcap  no
                                            and antenna cells, SS run
    ``feq.sdc``      all, mode func         The flow's final SDC after routing             yes
@@ -381,7 +420,14 @@ each. The views are listed below.
    ===============  =====================  =============================================  =========
 
 Each corner is written by its own OpenROAD run of ``flow/views.tcl``,
-which loads only that corner's cells. The platform has one set of extraction
+which loads only that corner's cells. ``write_timing_model`` emits the two
+timing groups of ``scan_en``, the one input timed against both clocks, in
+either order from one build to the next. ``scripts/order_liberty.py``
+therefore sorts the timing groups of every pin by related pin and timing
+type as each model is written, so that a rebuild is byte-equal to the
+committed model. ``make views-order``, which CI runs, swaps the two groups
+in a copy of each committed model and shows the step restoring the
+committed file. The platform has one set of extraction
 rules, so both SPEF files hold the same parasitics. ``make views-commit``
 copies the LEF, both Liberty models and the SDC into ``views/``. Each of
 them is a ``[[rebuilt]]`` entry of ``signoff/feq.toml``, so every sign-off

@@ -6,7 +6,38 @@
 Mitchell-FEQ release notes
 ==========================
 
-1. Release 1.0
+1. Release 1.0.1
+================
+
+Release 1.0.1 changes the hand-off views of release 1.0 and nothing else.
+The RTL, the flow up to the routed database, the database itself and the
+GDS are those of 1.0, and the block still keeps its cells and its M1 to M4
+wires out of the keep-out. The changes are listed below with their reasons.
+
+.. table:: Changes in release 1.0.1
+
+   ===============================  ==================================================
+   Change                           Reason
+   ===============================  ==================================================
+   The LEF has no obstruction and   The keep-out belongs to the chip's process
+   no pin below M5 in the keep-out  monitor, and the LEF of 1.0 obstructed M1 to M4
+                                    over the whole square (26 rectangles)
+   Timing groups of each Liberty    ``write_timing_model`` emits the two groups of
+   pin are written in a fixed       ``scan_en`` in either order, so a clean rebuild
+   order                            of 1.0 can fail ``rebuilt`` on order alone
+   The view check fails on a LEF    The LEF of 1.0 is kept as a bad input of
+   shape below M5 in the keep-out,  ``make views-fault``
+   and on a database shape there
+   ===============================  ==================================================
+
+The committed views of 1.0.1 were written by ``make views`` from the routed
+database of run 9. The LEF differs from that of 1.0 only in M1 to M4
+obstructions within 0.9 um of the keep-out, and each Liberty model only in
+the order of the two timing groups of ``scan_en``. The release run of 1.0.1,
+a ``make signoff`` and ``signoff run signoff/feq.toml --release`` from a
+clean checkout of its commit, has not been made yet.
+
+2. Release 1.0
 ==============
 
 Release 1.0 is the frozen RTL of commit 406b3b3 implemented as one flat
@@ -17,7 +48,7 @@ clean checkout of commit 70a33a1, followed by ``signoff run
 signoff/feq.toml --release`` on the same checkout. The commits after
 70a33a1 change only documents and run records.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The repository holds everything that rebuilds the macro. The table lists
@@ -43,8 +74,8 @@ its parts.
    Run records                      ``runs/``
    ===============================  ==================================================
 
-2. Sign-off
-===========
+3. Sign-off of release 1.0
+==========================
 
 The verdicts of run 9 are given below: the sign-off of ``make signoff``
 (``signoff run --record``), its own checks, and the release run.
@@ -60,7 +91,7 @@ figures in the README and in ``runs/signoff.csv``. Setup at SS is +1.4 ps
 and hold at FF +4.5 ps, both with 5% OCV on extracted parasitics. The
 views that run 9 rebuilt equal the committed ones byte for byte.
 
-3. Open items
+4. Open items
 =============
 
 One target of the specification is missed. It is listed below with the
@@ -75,7 +106,7 @@ figures of run 9.
                                        a subcarrier, against 65%       load; four changes tried (``runs/power_partial.rst``)
    ==================================  ==============================  ==================================================
 
-4. Rebuilding
+5. Rebuilding
 =============
 
 The macro rebuilds from a clean checkout with the installed tools that the

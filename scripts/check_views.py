@@ -54,7 +54,151 @@ def read_database(path):
     micron = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     size = ((die.xMax() - die.xMin()) / micron, (die.yMax() - die.yMin()) / micron)
-    return block.getName(), ports, masters, size
+    return block, ports, masters, size
+
+
+# --------------------------------------------------------------------
+# Keep-out
+# --------------------------------------------------------------------
+
+# The square is the hard placement blockage, and flow/macros.tcl covers
+# it with obstructions on M1 to M4 of the same size.
+KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4")
+
+
+def keepout_of(block):
+    hard = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
+    if len(hard) != 1:
+        fault(f"the database has {len(hard)} hard placement blockages, not the one keep-out")
+        return None
+    box = hard[0]
+    square = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    covered = set()
+    for obstruction in block.getObstructions():
+        shape = obstruction.getBBox()
+        if (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()) == square:
+            covered.add(shape.getTechLayer().getName())
+    for layer in KEEPOUT_LAYERS:
+        if layer not in covered:
+            fault(f"the keep-out has no obstruction on {layer} in the database")
+    return square
+
+
+# Below M5 means a routing layer under M5, a cut under V5, or any
+# implant or well layer.
+def below_m5(layer):
+    if layer.getType() == "ROUTING":
+        return layer.getRoutingLevel() < 5
+    if layer.getType() == "CUT":
+        lower = layer.getLowerLayer()
+        return lower is None or lower.getRoutingLevel() < 5
+    return True
+
+
+def distance(square, box):
+    dx = max(square[0] - box[2], box[0] - square[2], 0)
+    dy = max(square[1] - box[3], box[1] - square[3], 0)
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def overlaps(square, box):
+    return box[0] < square[2] and box[2] > square[0] and box[1] < square[3] and box[3] > square[1]
+
+
+def block_shapes(block):
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia():
+                    via = sbox.getTechVia() or sbox.getBlockVia()
+                    x, y = sbox.getViaXY()
+                    for cut in via.getBoxes():
+                        yield (net.getName(), cut.getTechLayer(),
+                               (x + cut.xMin(), y + cut.yMin(), x + cut.xMax(), y + cut.yMax()))
+                else:
+                    yield (net.getName(), sbox.getTechLayer(),
+                           (sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()))
+        wire = net.getWire()
+        if wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                shape = piece.shape
+                if not shape.isVia():
+                    yield (net.getName(), shape.getTechLayer(),
+                           (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+                    continue
+                via = shape.getTechVia() or shape.getVia()
+                frame = via.getBBox()
+                x, y = shape.xMin() - frame.xMin(), shape.yMin() - frame.yMin()
+                for cut in via.getBoxes():
+                    yield (net.getName(), cut.getTechLayer(),
+                           (x + cut.xMin(), y + cut.yMin(), x + cut.xMax(), y + cut.yMax()))
+    for term in block.getBTerms():
+        for pin in term.getBPins():
+            for box in pin.getBoxes():
+                yield (term.getName(), box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+# Cell shapes are read only for cells near the square, in their placed
+# orientation.
+def cell_shapes(block, square, reach):
+    for inst in block.getInsts():
+        frame = inst.getBBox()
+        if distance(square, (frame.xMin(), frame.yMin(), frame.xMax(), frame.yMax())) > reach:
+            continue
+        transform = inst.getTransform()
+        master = inst.getMaster()
+        boxes = list(master.getObstructions())
+        for mterm in master.getMTerms():
+            for mpin in mterm.getMPins():
+                boxes.extend(mpin.getGeometry())
+        for box in boxes:
+            if box.getTechLayer() is None:
+                continue
+            corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+            for corner in corners:
+                transform.apply(corner)
+            xs = sorted(corner.x() for corner in corners)
+            ys = sorted(corner.y() for corner in corners)
+            yield (inst.getName(), box.getTechLayer(), (xs[0], ys[0], xs[1], ys[1]))
+
+
+def check_keepout_database(block):
+    square = keepout_of(block)
+    if square is None:
+        return None
+    micron = block.getDbUnitsPerMicron()
+    reach = 10 * micron
+    closest = {}
+    inside = []
+    for owner, layer, box in list(block_shapes(block)) + list(cell_shapes(block, square, reach)):
+        if not below_m5(layer):
+            continue
+        if overlaps(square, box):
+            inside.append(f"{owner} on {layer.getName()}")
+            continue
+        if layer.getType() == "ROUTING":
+            gap = distance(square, box) / micron
+            if layer.getName() not in closest or gap < closest[layer.getName()][0]:
+                closest[layer.getName()] = (gap, owner)
+    for text in inside[:10]:
+        fault(f"the database has a shape of {text} in the keep-out")
+    if len(inside) > 10:
+        fault(f"the database has {len(inside) - 10} more shapes below M5 in the keep-out")
+    print("keep-out ({:.3f}, {:.3f}) to ({:.3f}, {:.3f}), closest shape of the block below M5:".format(
+        *(value / micron for value in square)))
+    for name in KEEPOUT_LAYERS:
+        gap, owner = closest.get(name, (None, ""))
+        if gap is None:
+            print(f"  {name}  none within {reach / micron:.0f} um")
+        else:
+            print(f"  {name}  {gap:7.3f} um  {owner}")
+    return square
 
 
 # --------------------------------------------------------------------
@@ -205,11 +349,14 @@ LEF_STATEMENTS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", 
                   "USE", "SHAPE", "PORT", "LAYER", "RECT", "POLYGON", "OBS"}
 
 
-def check_lef(views, design, ports, size):
+def check_lef(views, design, ports, size, tech, square, micron):
     path = views / "feq.lef"
     macros = []
     pins = {}
     pin = None
+    layer = None
+    inside = Counter()
+    covered = Counter()
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.replace(";", " ").split()
         if not words or words[0].startswith("#"):
@@ -232,10 +379,40 @@ def check_lef(views, design, ports, size):
             pin["direction"] = words[1]
         elif pin is not None and words[0] == "USE":
             pin["use"] = words[1]
-        elif pin is not None and words[0] in ("RECT", "POLYGON"):
-            pin["shapes"] += 1
+        elif words[0] == "OBS":
+            pin = None
+        elif words[0] == "LAYER":
+            layer = tech.findLayer(words[1])
+            if layer is None:
+                fault(f"feq.lef line {number} names the layer {words[1]}, which the technology lacks")
+                return
+        if words[0] in ("RECT", "POLYGON"):
+            if pin is not None:
+                pin["shapes"] += 1
+            if layer is None:
+                fault(f"feq.lef line {number} has a shape outside any layer")
+                return
+            # A polygon is judged by its bounding box
+            points = words[3:] if words[1] == "MASK" else words[1:]
+            values = [round(float(value) * micron) for value in points]
+            xs, ys = values[0::2], values[1::2]
+            if pin is None and words[0] == "RECT":
+                covered[layer.getName()] += (xs[1] - xs[0]) * (ys[1] - ys[0])
+            if square is not None and below_m5(layer) and \
+                    overlaps(square, (min(xs), min(ys), max(xs), max(ys))):
+                owner = "obstruction" if pin is None else "pin"
+                inside[(owner, layer.getName())] += 1
     if macros != [design]:
         fault(f"feq.lef holds macros {macros}, not {design}")
+    # The writer's rectangles on one layer do not overlap, so their sum is
+    # the covered area.
+    if covered:
+        die = size[0] * size[1] * micron * micron
+        shares = "  ".join(f"{name} {100 * area / die:.1f}%" for name, area in covered.items())
+        print(f"feq.lef obstructions, share of the die: {shares}")
+    for (owner, name), count in sorted(inside.items()):
+        plural = "" if count == 1 else "s"
+        fault(f"feq.lef has {count} {owner} shape{plural} on {name} in the keep-out")
     for port in sorted(set(ports) - set(pins)):
         fault(f"feq.lef has no pin {port}")
     for name in sorted(set(pins) - set(ports)):
@@ -367,7 +544,8 @@ def main():
     if not arguments.odb.is_file():
         print(f"VIEWS FAIL: no database at {arguments.odb}")
         stop(1)
-    design, ports, masters, size = read_database(arguments.odb)
+    block, ports, masters, size = read_database(arguments.odb)
+    design = block.getName()
     if not ports:
         print(f"VIEWS FAIL: {arguments.odb} has no ports")
         stop(1)
@@ -382,11 +560,13 @@ def main():
         else:
             present.append(view)
 
+    square = check_keepout_database(block)
     clocks = check_sdc(arguments.views, ports) if "feq.sdc" in present else []
     if "feq.gds" in present:
         check_gds(arguments.views)
     if "feq.lef" in present:
-        check_lef(arguments.views, design, ports, size)
+        check_lef(arguments.views, design, ports, size, block.getDataBase().getTech(), square,
+                  block.getDbUnitsPerMicron())
     if "feq.v" in present:
         check_netlist(arguments.views, design, ports, masters)
     delays = {}

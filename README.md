@@ -25,8 +25,20 @@ the same checkout. The sign-off inside `make signoff` gave `SIGNOFF PASS`
 record included). The own checks gave `OWN OPEN`, because the partial-load
 power target is missed (76.0% of full load at 4 bits a subcarrier against
 65%, `runs/power_partial.rst`). The verdicts and their lines are in
-`runs/release.rst` and `runs/release_signoff.txt`. The commits after
-70a33a1 change only documents and run records.
+`runs/release.rst` and `runs/release_signoff.txt`.
+
+**Release 1.0.1, hand-off views only, release run not yet made.** The
+LEF of 1.0 obstructs M1 to M4 over the whole keep-out, so the chip could
+not place its process monitor there without editing the abstract. A clean
+rebuild of 1.0 can also fail `signoff rebuilt`, because
+`write_timing_model` emits the two timing groups of `scan_en` in either
+order and the rebuilt model then differs from the committed one in order
+alone. In 1.0.1, `make views` leaves the keep-out free below M5 in the LEF
+and writes both Liberty models in a fixed order, and the view check fails
+on any LEF shape below M5 in the keep-out. The RTL, the flow up to the
+routed database and the GDS are those of 1.0, and the committed views were
+rewritten by `make views` from run 9's routed database. Until the release
+run of 1.0.1 is recorded, the figures below are those of 1.0.
 
 **RTL freeze: commit 406b3b3.** From this commit on, an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
@@ -60,6 +72,7 @@ own timing.
 | Crossings | listed schemes | 8 of 8 | `signoff` crossings |
 | Outline | 1.25:1 at 52% | 192.726 x 154.170 um core, 51.6% at the floorplan | `make check-cells` |
 | Keep-out 18 x 18 um, no cells, no M1 to M4 | clean | clean | `make check-cells` |
+| Keep-out in the LEF, no shape below M5 | clean | clean in 1.0.1, 26 M1 to M4 rectangles in 1.0 | `make views` |
 | Signal routing to M7, M8 and M9 power | as stated | M2 to M7 | `signoff` routing |
 | Static IR drop per rail, 3 mW a SRAM | 3% | 1.56% VDD, 1.24% VSS | `signoff` ir |
 | SLVT share of cells | 35% | 22.4% | `make check-cells` |
@@ -102,6 +115,9 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
 `make ci`:
 
 - `make model`: unit tests of the reference model.
+- `make views-order`: each committed Liberty model with the two timing
+  groups of `scan_en` swapped must return to the committed file through
+  the ordering step of `make views`.
 - `make signoff-function`: `signoff run signoff/feq.toml --only
   lock,design,bench,coverage,mutants`, which includes 90% line and branch
   coverage over all bench runs.
@@ -123,11 +139,15 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
   ends with `OWN PASS`, `OWN OPEN` or `OWN FAIL` against `signoff/pending`.
   `make own-faults` shows each own check failing on a damaged input.
 - `make views` writes the hand-off views into `build/views`: GDS, LEF,
-  netlist, SDC, SPEF and Liberty at SS and FF (`doc/integration.rst`), and
-  checks their pins against the database. `make views-commit` copies the
+  netlist, SDC, SPEF and Liberty at SS and FF (`doc/integration.rst`). It
+  checks their pins against the database, requires the keep-out free of
+  every shape below M5 in the LEF and in the database, and prints the
+  block's closest approach to the keep-out on M1 to M4. `make views-fault`
+  shows the check failing on damaged views, on the LEF of release 1.0 and
+  on a database with a wire in the keep-out. `make views-commit` copies the
   LEF, both Liberty models and the SDC into `views/`, and every sign-off
-  run compares the committed files with a rebuild. The committed views
-  were written from run 8, and run 9 rebuilt them byte for byte.
+  run compares the committed files with a rebuild. The committed views of
+  1.0.1 were written from run 9's routed database.
 - `FLOW_VARIANT=NAME` keeps a second layout beside the main one.
 
 ## Open items
