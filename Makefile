@@ -266,6 +266,45 @@ power-estimate: synth
 check-power:
 	POWER_SPEF=$(POWER_FINAL_SPEF) POWER_WORK=$(POWER_FINAL_WORK) $(POWER_FINAL)
 
+# The budget reads the netlist, SPEF and dumps of the last check-power run.
+# It does not depend on check-power, which fails while the partial load is
+# over its limit.
+POWER_BUDGET_WORK ?= $(POWER_FINAL_WORK)/budget
+
+.PHONY: power-budget
+
+power-budget:
+	mkdir -p $(POWER_BUDGET_WORK)
+	POWER_NETLIST=$(POWER_FINAL_WORK)/feq_final.v POWER_SPEF=$(POWER_FINAL_SPEF) \
+	  POWER_ACTIVITY=$(POWER_FINAL_WORK) POWER_BUDGET_WORK=$(POWER_BUDGET_WORK) \
+	  sta -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power_cells.tcl \
+	  > $(POWER_BUDGET_WORK)/cells.log 2>&1; \
+	  status=$$?; grep '^power_cells:' $(POWER_BUDGET_WORK)/cells.log; \
+	  test $$status -eq 0 && grep -q '^power_cells: PASS' $(POWER_BUDGET_WORK)/cells.log || \
+	  { echo "power_budget: FAIL power_cells.tcl did not pass, see $(POWER_BUDGET_WORK)/cells.log"; exit 1; }
+	$(PYTHON_EXE) scripts/power_budget.py --tables $(POWER_BUDGET_WORK) \
+	  --reference $(POWER_FINAL_WORK)/power_by_unit.txt --report $(POWER_BUDGET_WORK)/budget.txt
+
+# The bench knows the all-4-bit burst without pilots by no name of its
+# own, so it runs as partial4 from a work folder whose tests/cases/partial4
+# is that case. The rest of the folder links the checkout. Like
+# check-power, it ends with a failure while the partial-load ratio is over
+# its limit.
+POWER_NOPILOT_WORK ?= $(CURDIR)/build/own/power_nopilot
+POWER_NOPILOT_ROOT  = $(POWER_NOPILOT_WORK)/root
+
+.PHONY: power-nopilot
+
+power-nopilot:
+	rm -rf $(POWER_NOPILOT_WORK)
+	mkdir -p $(POWER_NOPILOT_ROOT)/tests/cases
+	ln -s $(CURDIR)/scripts $(CURDIR)/tb $(CURDIR)/constraints $(POWER_NOPILOT_ROOT)/
+	for case in $(CURDIR)/tests/cases/*; do ln -s $$case $(POWER_NOPILOT_ROOT)/tests/cases/; done
+	rm $(POWER_NOPILOT_ROOT)/tests/cases/partial4
+	ln -s $(CURDIR)/tests/cases/partial4_nopilot $(POWER_NOPILOT_ROOT)/tests/cases/partial4
+	POWER_ODB=$(POWER_FINAL_ODB) POWER_SPEF=$(POWER_FINAL_SPEF) POWER_THREADS=$(POWER_THREADS) \
+	  POWER_WORK=$(POWER_NOPILOT_WORK)/power $(POWER_NOPILOT_ROOT)/scripts/power_estimate.sh
+
 # The check must fail without its SPEF, and on a copy of the SPEF whose
 # clock nets weigh 100 times more and whose APB nets have no parasitics.
 # The copy reuses the dumps of the last check-power run.

@@ -476,10 +476,11 @@ it stands in ``signoff/pending`` with the figures of run 9.
    ===========================  ==========================================================
    ``power_partial_ratio``      Partial load (every data subcarrier at 4 bits) at 76.0%
                                 of full load against 65% (29.15 of 38.36 mW, routed
-                                netlist with SPEF, TT), mixed loads of 1 to 4 bits at
-                                72.8%. About 14.5 mW of the partial load does not follow
-                                the load (equalizer lanes and their tree, clock trunk,
-                                front units, hold buffers and top cells)
+                                netlist with SPEF, TT), the burst without pilots at
+                                72.7%, mixed loads of 1 to 4 bits at 72.8%. A budget of
+                                seven changes reaches at best 66.6%, because the
+                                rotator turns every data subcarrier in every input
+                                cycle at every load (``runs/power_partial.rst``)
    ===========================  ==========================================================
 
 Setup at SS (+1.4 ps) and hold at FF (+4.5 ps) have little margin, so the

@@ -103,7 +103,8 @@ figures of run 9.
    Item                                Figure                          Cause
    ==================================  ==============================  ==================================================
    Partial-load standard-cell power    76.0% of full load at 4 bits    About 14.5 mW of partial load does not follow the
-                                       a subcarrier, against 65%       load; four changes tried (``runs/power_partial.rst``)
+                                       a subcarrier, against 65%       load. Five attempts, the fifth a budget that reaches
+                                                                       at best 66.6% (``runs/power_partial.rst``)
    ==================================  ==============================  ==================================================
 
 5. Rebuilding

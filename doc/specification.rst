@@ -601,6 +601,8 @@ workloads, without glitches. The workloads are given below.
    Full load      ``workload``: back-to-back 1024-QAM bursts
    Partial load   ``partial4``: every data subcarrier at 4 bits, standard pilots,
                   the most demanding burst of the class that the bench drives
+   No pilots      ``partial4_nopilot``: every data subcarrier at 4 bits, no pilots,
+                  run as ``partial4`` by ``make power-nopilot``
    Mixed partial  ``partial``: loads drawn from 1 to 4, reported beside it
    Idle           ``idle``: no burst, clocks running
    =============  ===============================================================
@@ -618,9 +620,12 @@ given below.
    =============  ==============  =============  ================
    Full load      38.36 mW        100%           25.24 mW
    Partial load   29.15 mW        76.0%          25.24 mW
+   No pilots      27.88 mW        72.7%          25.24 mW
    Mixed partial  27.91 mW        72.8%          25.24 mW
    Idle           3.21 mW         8.4%           25.24 mW
    =============  ==============  =============  ================
 
-Partial load misses its limit. 95.8% of the flip-flops are behind clock
+Partial load misses its limit. The burst without pilots draws less than
+``partial4``, because its rotators turn every subcarrier by zero, so the
+limit is judged on ``partial4``. 95.8% of the flip-flops are behind clock
 gates.

@@ -224,6 +224,21 @@ def case_partial4():
     return case
 
 
+# Every data subcarrier at 4 bits and no pilots. No phase can be measured,
+# so the bursts carry none.
+def case_partial4_nopilot():
+    case = Case("partial4_nopilot", 114)
+    lengths = (4, 1, 2, 1, 1, 3, 1)
+    table_id = 14
+    for n, symbols in enumerate(lengths):
+        terminal = (3 + 5 * n) % 16
+        profile = case.profile(terminal, 4, pilots=[])
+        case.table(profile, table_id)
+        case.burst(profile, table_id, symbols, phase=0.0, slope=0.0)
+        table_id += 1
+    return case
+
+
 def case_idle():
     case = Case("idle", 103)
     profile = case.profile(6, 10)
@@ -549,6 +564,7 @@ def main():
         ("workload", [case_workload()], (0, 0, 7)),
         ("partial", [case_partial()], (0, 0, 7)),
         ("partial4", [case_partial4()], (0, 0, 7)),
+        ("partial4_nopilot", [case_partial4_nopilot()], (0, 0, 7)),
         ("idle", [case_idle()], (0, 0, 1)),
         ("r2_long", [case_r2_long()], (0, 0, 1)),
         ("r3_short", [case_r3_short()], (0, 0, 16)),

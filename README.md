@@ -148,6 +148,11 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
   LEF, both Liberty models and the SDC into `views/`, and every sign-off
   run compares the committed files with a rebuild. The committed views of
   1.0.1 were written from run 9's routed database.
+- `make power-budget` splits the power of the last `make check-power`
+  run by cell, unit, clock branch and gate, with the enable duty of every
+  clock gate, and `make power-nopilot` measures the burst without pilots
+  on the routed netlist. Like `make check-power`, the latter ends with a
+  failure while the partial-load ratio is over its limit.
 - `FLOW_VARIANT=NAME` keeps a second layout beside the main one.
 
 ## Open items
@@ -156,11 +161,17 @@ Each miss stands in `signoff/pending` with its figure and cause. Open at
 this commit:
 
 - Partial-load power: 76.0% (29.15 of 38.36 mW) of full load with every
-  data subcarrier at 4 bits, against 65%. About 14.5 mW of the partial load does not
-  follow the load: the equalizer lanes, which the specification keeps at
-  full precision, the ungated clock trunk, the front units and the hold
-  buffers. Four changes have been tried (`runs/power_partial.rst`), and
-  the limit needs a change of the back half's architecture.
+  data subcarrier at 4 bits, against 65%. The burst without pilots draws
+  72.7% and mixed loads 72.8%. About 15.7 mW of the partial load is work
+  that the specification fixes at every load: the equalizer lanes at full
+  precision, the front units, the ungated clock trunk, the symbol buffer,
+  the top-level cells and the hold buffers. The fifth attempt
+  (`runs/power_partial.rst`) is a budget of seven changes measured on the
+  routed netlist of run 9 (`make power-budget`). Every gating change at
+  its bound, with no hold buffers at all, reaches 72.5%, and a rotator
+  precision cut and a packer path at no cost added still leave 66.6%. The
+  rotator limits it, because it turns every data subcarrier in every
+  input cycle at every load. No RTL was changed for it.
 
 ## Known weaknesses of the tests
 
@@ -203,9 +214,11 @@ this commit:
   rather than a proof.
 - Setup at SS (+1.4 ps) and hold at FF (+4.5 ps) of run 9 have little
   margin, so a flow change that moves either needs a whole sign-off run.
-- A burst with every data subcarrier at 4 bits and no pilots is also a
-  partial load and carries about 3% more back-half work than `partial4`.
-  It has not been measured.
+- The burst with every data subcarrier at 4 bits and no pilots
+  (`tests/cases/partial4_nopilot`) has no name in the locked bench, so
+  `make power-nopilot` runs it as `partial4` from a work folder whose
+  `tests/cases/partial4` is that case. It ran on the routed netlist of run
+  9 only, not on the RTL, and no sign-off run includes it.
 - Signoff's IR analysis takes each SRAM's power from its typical-only
   Liberty view on the workload, which is more than the 3 mW that the
   specification assumes, so the drop that it reports is pessimistic.
