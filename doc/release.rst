@@ -33,9 +33,26 @@ wires out of the keep-out. The changes are listed below with their reasons.
 The committed views of 1.0.1 were written by ``make views`` from the routed
 database of run 9. The LEF differs from that of 1.0 only in M1 to M4
 obstructions within 0.9 um of the keep-out, and each Liberty model only in
-the order of the two timing groups of ``scan_en``. The release run of 1.0.1,
-a ``make signoff`` and ``signoff run signoff/feq.toml --release`` from a
-clean checkout of its commit, has not been made yet.
+the order of the two timing groups of ``scan_en``.
+
+The layout of 1.0.1 is that of run 10, its release run
+(``runs/release_1_0_1.rst``): a ``make signoff`` from a clean checkout of
+commit 6a32ff9, followed by ``signoff run signoff/feq.toml --release`` on
+the same checkout. Run 10 repeated run 9 instance for instance, its GDS
+compared equal, and it rebuilt every committed view byte for byte. Its
+verdicts are given below.
+
+.. code-block:: text
+
+   SIGNOFF PASS feq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   OWN OPEN (power_partial_ratio pending)
+   SIGNOFF PASS feq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every figure of 1.0 in section 3 stands for 1.0.1. The commits after
+6a32ff9 add documents, run records and power measurements that the
+sign-off does not read. Release 1.0 stays buildable from its own checkout
+of 70a33a1, where a clean rebuild can fail ``rebuilt`` on the order of the
+``scan_en`` groups alone.
 
 2. Release 1.0
 ==============
@@ -97,7 +114,7 @@ views that run 9 rebuilt equal the committed ones byte for byte.
 One target of the specification is missed. It is listed below with the
 figures of run 9.
 
-.. table:: Open items of release 1.0
+.. table:: Open items of releases 1.0 and 1.0.1
 
    ==================================  ==============================  ==================================================
    Item                                Figure                          Cause

@@ -24,17 +24,21 @@ uncertainty, ideal clocks before the tree. Hold is before any hold repair.
    7     Global route, stopped           406b3b3       -28.0 **  -428    +14.2 (FF)   0         n/a    11,382 **  ``clock_tree.rst``
    8     GDS, whole sign-off             406b3b3       +1.4      0       +4.5 (FF)    0         0      11,199     ``clock_tree.rst``
    9     GDS, release run                406b3b3       +1.4      0       +4.5 (FF)    0         0      11,199     ``release.rst``
+   10    GDS, release run 1.0.1          406b3b3       +1.4      0       +4.5 (FF)    0         0      11,199     ``release_1_0_1.rst``
    ====  ==============================  ============  ========  ======  ===========  ========  =====  =========  ==========================
 
 \* Standard-cell area of the synthesized netlist, before scan swap, repair and
-taps. Runs 4 to 6, 8 and 9 give the standard-cell area of the routed layout,
+taps. Runs 4 to 6 and 8 to 10 give the standard-cell area of the routed layout,
 and their slacks come from ``signoff`` with extracted parasitics. Runs 5 and 6
 are the frozen RTL on the frozen outline, run 5 with the synthesis script
 of 0f15437 and run 6 with that of f7f15a3.
 
 Run 8 took the placement of run 7 and ran the tree, routing and sign-off
 with the flow of a99665d. Run 9, the release run of 1.0, built every stage
-from a clean checkout of 70a33a1 and repeated run 8 exactly.
+from a clean checkout of 70a33a1 and repeated run 8 exactly. Run 10, the
+release run of 1.0.1, built every stage from a clean checkout of 6a32ff9,
+whose views step leaves the keep-out free in the LEF, and repeated run 9
+exactly.
 
 \** Run 7 was stopped at global route, so its figures are the flow's own,
 with global-route parasitics, and its area is that of the placed cells.

@@ -10,35 +10,40 @@ slave at 100 MHz.
 
 ![Routed layout](runs/release_route.png)
 
-The picture is the routed layout of run 9, the release run
-(`runs/release.rst`), drawn from its database by `make picture-final`:
-table macros T0 to T3 along the north edge, symbol buffer macros S0 to S3
-along the south edge, standard cells coloured by unit, the keep-out in the
-north-east corner and the pins on their edges. The supply mesh is left
-out.
+The picture is the routed layout of release 1.0.1, drawn by `make
+picture-final` from the database of run 10 (`runs/release_1_0_1.rst`),
+which repeats run 9 and drew the same picture byte for byte: table macros
+T0 to T3 along the north edge, symbol buffer macros S0 to S3 along the
+south edge, standard cells coloured by unit, the keep-out in the north-east
+corner and the pins on their edges. The supply mesh is left out.
 
-**Status: release 1.0, sign-off passes, the block is not complete.** Run 9
-is the release run: `make signoff` from a clean checkout of 70a33a1 (RTL
-406b3b3, flow of a99665d), then `signoff run signoff/feq.toml --release` on
+**Status: release 1.0.1, sign-off passes, the block is not complete.**
+Run 10 is the release run of 1.0.1: `make signoff` from a clean checkout
+of 6a32ff9 (RTL 406b3b3), then `signoff run signoff/feq.toml --release` on
 the same checkout. The sign-off inside `make signoff` gave `SIGNOFF PASS`
-(29 passed), and the release run gave `SIGNOFF PASS` (30 passed, the
-record included). The own checks gave `OWN OPEN`, because the partial-load
-power target is missed (76.0% of full load at 4 bits a subcarrier against
-65%, `runs/power_partial.rst`). The verdicts and their lines are in
-`runs/release.rst` and `runs/release_signoff.txt`.
+(29 passed, `rebuilt` 4 of 4), and the release run gave `SIGNOFF PASS` (30
+passed, the record included). The own checks gave `OWN OPEN`, because the
+partial-load power target is missed (76.0% of full load at 4 bits a
+subcarrier against 65%, `runs/power_partial.rst`). The verdicts and their
+lines are in `runs/release_1_0_1.rst` and `runs/release_1_0_1_signoff.txt`.
+The commits after 6a32ff9 add documents, run records, the case
+`tests/cases/partial4_nopilot` and the power measurements `make
+power-budget` and `make power-nopilot`, none of which the sign-off reads.
 
-**Release 1.0.1, hand-off views only, release run not yet made.** The
-LEF of 1.0 obstructs M1 to M4 over the whole keep-out, so the chip could
-not place its process monitor there without editing the abstract. A clean
-rebuild of 1.0 can also fail `signoff rebuilt`, because
-`write_timing_model` emits the two timing groups of `scan_en` in either
-order and the rebuilt model then differs from the committed one in order
-alone. In 1.0.1, `make views` leaves the keep-out free below M5 in the LEF
-and writes both Liberty models in a fixed order, and the view check fails
-on any LEF shape below M5 in the keep-out. The RTL, the flow up to the
-routed database and the GDS are those of 1.0, and the committed views were
-rewritten by `make views` from run 9's routed database. Until the release
-run of 1.0.1 is recorded, the figures below are those of 1.0.
+Release 1.0.1 changes only the hand-off views of release 1.0
+(`doc/release.rst`). The LEF of 1.0 obstructs M1 to M4 over the whole
+keep-out, so the chip could not place its process monitor there without
+editing the abstract. A clean rebuild of 1.0 can also fail `signoff
+rebuilt`, because `write_timing_model` emits the two timing groups of
+`scan_en` in either order, and the rebuilt model then differs from the
+committed one in order alone. In 1.0.1, `make views` leaves the keep-out
+free below M5 in the LEF and writes both Liberty models in a fixed order,
+and the view check fails on any LEF or database shape below M5 in the
+keep-out. The RTL, the routed database and the GDS are those of 1.0. In
+run 10 the FF model came out in the other order again and was put back,
+and every committed view was rebuilt byte for byte. Release 1.0 (run 9,
+`runs/release.rst`) stays buildable from its own checkout of 70a33a1,
+with the order caveat above.
 
 **RTL freeze: commit 406b3b3.** From this commit on, an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
@@ -47,11 +52,11 @@ commit. The outline was fixed from the frozen scan netlist at 52% and
 
 ## Targets and results
 
-The figures come from run 9 (clean checkout of 70a33a1), recorded in
-`runs/release.rst`, `runs/release_signoff.txt` and `runs/signoff.csv`.
-The power ratios come from `make check-power` in the same run. Every
-figure equals that of run 8, whose placement and tree run 9 rebuilt
-instance for instance. The block is flat, so its flat timing is the level's
+The figures come from run 10 (clean checkout of 6a32ff9), recorded in
+`runs/release_1_0_1.rst`, `runs/release_1_0_1_signoff.txt` and
+`runs/signoff.csv`. The power ratios come from `make check-power` in the
+same run. Every figure equals that of run 9, the release run of 1.0, whose
+layout run 10 rebuilt instance for instance. The block is flat, so its flat timing is the level's
 own timing.
 
 | Target | Limit | Measured | Source |
@@ -129,7 +134,8 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
 ## Building and signing off
 
 - `make signoff` builds the layout from a clean checkout (2 hours 18
-  minutes in run 9 on 8 threads, 27.5 GB in detailed routing), writes the
+  minutes in run 9 and 2 hours 37 minutes in run 10 on 8 threads, 27.6 GB
+  in detailed routing), writes the
   views, runs `signoff run signoff/feq.toml --record` (about 20 minutes),
   then the own checks (about 30 minutes): cells (SLVT share,
   gated flops, utilization, outline, keep-out), clocks (mean insertion and
@@ -147,7 +153,8 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
   on a database with a wire in the keep-out. `make views-commit` copies the
   LEF, both Liberty models and the SDC into `views/`, and every sign-off
   run compares the committed files with a rebuild. The committed views of
-  1.0.1 were written from run 9's routed database.
+  1.0.1 were written from run 9's routed database, and run 10 rebuilt them
+  byte for byte.
 - `make power-budget` splits the power of the last `make check-power`
   run by cell, unit, clock branch and gate, with the enable duty of every
   clock gate, and `make power-nopilot` measures the burst without pilots
@@ -179,7 +186,7 @@ this commit:
   estimator is now killed: the notch run ends with four bursts whose pilot
   angle difference lands on, and just below, a rounding tie of the slope,
   and `test_estimator_slope_rounding` checks the model there. The other
-  five survive in run 9 too (survivors 3, 13, 27, 106 and 109 of
+  five survive in runs 9 and 10 too (survivors 3, 13, 27, 106 and 109 of
   `signoff` mutants), for these reasons:
   - The table queue's ready sum (`rtl/feq_input_fifo.sv:101`) is
     equivalent. The sum is 3 bits wide, and forcing its bit 0 high maps 0
@@ -212,7 +219,7 @@ this commit:
   counted, and the SRAM figures come from a typical-only view.
 - `signoff rtl` rests 133 of its 26,736 compare points on random cycles
   rather than a proof.
-- Setup at SS (+1.4 ps) and hold at FF (+4.5 ps) of run 9 have little
+- Setup at SS (+1.4 ps) and hold at FF (+4.5 ps) of runs 9 and 10 have little
   margin, so a flow change that moves either needs a whole sign-off run.
 - The burst with every data subcarrier at 4 bits and no pilots
   (`tests/cases/partial4_nopilot`) has no name in the locked bench, so
