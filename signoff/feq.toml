@@ -118,3 +118,116 @@ scheme = "qualified"
 from   = ["u_core_regs.rdata"]
 to     = ["u_apb.prdata"]
 reason = "held stable by the core side while the acknowledge is up, taken on the synchronized acknowledge"
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+# RTL bugs that the bench must catch
+[[fault]]
+name  = "llr_clip_16"
+patch = "tests/faults/llr_clip_16.patch"
+fails = "bench"
+
+[[fault]]
+name  = "llr_round_tie"
+patch = "tests/faults/llr_round_tie.patch"
+fails = "bench"
+
+# Own checks on damaged builds
+#
+# Each damaged database is written beside the built one and renamed over
+# it. Paths stay relative, because an absolute one would reach the real
+# build behind the copy's build link.
+[[fault]]
+name    = "scan_shift"
+build   = "odb=build/flow/results/asap7/feq/base/6_final.odb; FEQ_ODB=$odb FEQ_DAMAGED_ODB=$odb.damaged FEQ_SCAN_CHAINS=build/flow/reports/asap7/feq/base/scan_chains.txt openroad -threads 3 -no_init -exit tests/faults/damage_scan.tcl; mv $odb.damaged $odb"
+command = "make check-scan"
+says    = "do not shift"
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb"]
+
+[[fault]]
+name    = "scan_order"
+build   = "odb=build/flow/results/asap7/feq/base/6_final.odb; FEQ_ODB=$odb FEQ_DAMAGED_ODB=$odb.damaged FEQ_SCAN_CHAINS=build/flow/reports/asap7/feq/base/scan_chains.txt openroad -threads 3 -no_init -exit tests/faults/damage_scan_order.tcl; mv $odb.damaged $odb"
+command = "make check-scan"
+says    = "(recorded at 700) traced"
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb"]
+
+[[fault]]
+name    = "xprop_pready"
+build   = "odb=build/flow/results/asap7/feq/base/6_final.odb; FEQ_ODB=$odb FEQ_DAMAGED_ODB=$odb.damaged openroad -threads 3 -no_init -exit tests/faults/damage_xprop.tcl; mv $odb.damaged $odb"
+command = "make check-xprop"
+says    = "pready is x"
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb"]
+
+[[fault]]
+name    = "cells"
+build   = "odb=build/flow/results/asap7/feq/base/6_final.odb; FEQ_ODB=$odb FEQ_DAMAGED_ODB=$odb.damaged FEQ_FLOW_CONFIG=flow/config.mk FEQ_DAMAGED_CONFIG=flow/config.mk.damaged openroad -threads 3 -no_init -exit tests/faults/damage_cells.tcl; mv $odb.damaged $odb; mv flow/config.mk.damaged flow/config.mk"
+command = "make check-cells"
+says    = "of flops are behind clock gates, under 90%"
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/flow/results/asap7/feq/base/2_floorplan.odb"]
+
+[[fault]]
+name    = "placed"
+build   = "odb=build/flow/results/asap7/feq/base/6_final.odb; FEQ_ODB=$odb FEQ_DAMAGED_ODB=$odb.damaged openroad -threads 3 -no_init -exit tests/faults/damage_floorplan.tcl; mv $odb.damaged $odb"
+command = "make check-placed"
+says    = "T0 is R0, not MY"
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb"]
+
+# Clock faults are timed at the typical corner alone
+[[fault]]
+name    = "clock_open"
+build   = "odb=build/flow/results/asap7/feq/base/6_final.odb; FEQ_ODB=$odb FEQ_DAMAGED_ODB=$odb.damaged openroad -threads 3 -no_init -exit tests/faults/damage_clocks.tcl; mv $odb.damaged $odb"
+command = "make check-clocks OWN_CORNERS=typical"
+says    = "is reached by 0 clocks"
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/flow/results/asap7/feq/base/6_final.spef"]
+
+[[fault]]
+name    = "clock_tree"
+build   = "odb=build/flow/results/asap7/feq/base/6_final.odb; FEQ_ODB=$odb FEQ_DAMAGED_ODB=$odb.damaged openroad -threads 3 -no_init -exit tests/faults/damage_clock_tree.tcl; mv $odb.damaged $odb"
+command = "make check-clocks OWN_CORNERS=typical"
+says    = "ps is over 445 ps"
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/flow/results/asap7/feq/base/6_final.spef"]
+
+# The view check is called without make views, which would build the
+# views again where a flow script is newer than them.
+[[fault]]
+name    = "views_pins"
+build   = "python3 tests/faults/damage_views.py --views build/views --damaged build/own/fault/views; mv build/own/fault/views/feq_SS.lib build/own/fault/views/feq.lef build/views/"
+command = "openroad -python scripts/check_views.py --odb build/flow/results/asap7/feq/base/6_final.odb --views build/views"
+says    = "feq_SS.lib does not list port fft_tvalid"
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/views/feq.gds", "build/views/feq.v", "build/views/feq_SS.lib", "build/views/feq_FF.lib", "build/views/feq_SS.spef", "build/views/feq_FF.spef", "build/views/feq.lef"]
+
+[[fault]]
+name    = "views_lef_1_0"
+build   = "rm build/views/feq.lef; gzip -dc tests/cases/views_1_0/feq.lef.gz > build/views/feq.lef"
+command = "openroad -python scripts/check_views.py --odb build/flow/results/asap7/feq/base/6_final.odb --views build/views"
+says    = "obstruction shapes on M4 in the keep-out"
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/views/feq.gds", "build/views/feq.v", "build/views/feq_SS.lib", "build/views/feq_FF.lib", "build/views/feq_SS.spef", "build/views/feq_FF.spef", "build/views/feq.lef"]
+
+[[fault]]
+name    = "views_keepout"
+build   = "odb=build/flow/results/asap7/feq/base/6_final.odb; FEQ_ODB=$odb FEQ_DAMAGED_ODB=$odb.damaged openroad -no_init -exit tests/faults/damage_keepout.tcl; mv $odb.damaged $odb"
+command = "openroad -python scripts/check_views.py --odb build/flow/results/asap7/feq/base/6_final.odb --views build/views"
+says    = "the database has a shape of VSS on M3 in the keep-out"
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/views/feq.gds", "build/views/feq.v", "build/views/feq_SS.lib", "build/views/feq_FF.lib", "build/views/feq_SS.spef", "build/views/feq_FF.spef", "build/views/feq.lef"]
+
+# Power and the summary read the outputs of the own checks, which make
+# signoff writes after its sign-off run, so both faults wait for a release.
+# check-power fails on a clean copy while the partial load is pending, so
+# the power fault remakes power.log from a damaged SPEF and the workload
+# dumps, and the summary judges it.
+[[fault]]
+name    = "power_spef"
+build   = "spef=build/flow/results/asap7/feq/base/6_final.spef; POWER_SPEF=$spef POWER_DAMAGED_SPEF=$spef.damaged tclsh tests/faults/damage_power.tcl; mv $spef.damaged $spef; status=0; POWER_ACTIVITY=build/own/power make check-power POWER_FINAL_WORK=build/own/fault/power > build/own/power.log 2>&1 || status=$?; echo $status > build/own/power.status"
+command = "make own-summary"
+says    = "power_idle_ratio is not pending"
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/flow/results/asap7/feq/base/6_final.spef", "build/own/power/feq_final.v", "build/own/power/workload.vcd", "build/own/power/partial4.vcd", "build/own/power/partial.vcd", "build/own/power/idle.vcd"]
+release = true
+
+[[fault]]
+name    = "own_summary"
+build   = "cd build/own; rm cells.log; grep -v '^result' clocks.log > clocks.log.damaged; mv clocks.log.damaged clocks.log; grep -v '^SIGNOFF ' signoff.log > signoff.log.damaged; mv signoff.log.damaged signoff.log"
+command = "make own-summary"
+says    = "OWN FAIL (cells: no output"
+release = true
