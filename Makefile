@@ -391,6 +391,14 @@ check-scan-fault:
 	  status=$$?; cat $(OWN_FAULT)/scan_order.txt; \
 	  test $$status -ne 0 && grep -q "chain 5  length  *[0-9]*  pass" $(OWN_FAULT)/scan_order.txt && \
 	  grep -q "SCAN SHIFT FAIL: chains \[6\] do not shift, chains \[5, 6\] differ" $(OWN_FAULT)/scan_order.txt
+	FEQ_ODB=$(OWN_ODB) FEQ_SCAN_CHAINS=$(OWN_CHAINS) FEQ_DAMAGED_ODB=$(OWN_FAULT)/scan_rule.odb \
+	  FEQ_DAMAGED_CHAINS=$(OWN_FAULT)/scan_rule_chains.txt $(OWN_OPENROAD) tests/faults/damage_scan_rule.tcl
+	$(PYTHON_EXE) scripts/scan_shift.py --odb $(OWN_FAULT)/scan_rule.odb --chains $(OWN_FAULT)/scan_rule_chains.txt \
+	  --work $(OWN_FAULT)/scan_rule --threads $(OWN_THREADS) > $(OWN_FAULT)/scan_rule.txt; \
+	  status=$$?; cat $(OWN_FAULT)/scan_rule.txt; \
+	  test $$status -ne 0 && grep -q "chain 2  order  pass" $(OWN_FAULT)/scan_rule.txt && \
+	  grep -q "chain 2  length  *[0-9]*  pass" $(OWN_FAULT)/scan_rule.txt && \
+	  grep -q "SCAN SHIFT FAIL: chains \[2\] leave a leaf or gate and enter it again" $(OWN_FAULT)/scan_rule.txt
 
 check-xprop-fault:
 	mkdir -p $(OWN_FAULT)
@@ -448,6 +456,37 @@ check-placed-fault:
 
 own-faults: check-cells-fault check-clocks-fault check-scan-fault check-xprop-fault check-placed-fault \
   check-power-fault own-summary-fault
+
+# --------------------------------------------------------------------
+# Hold and clock census
+# --------------------------------------------------------------------
+
+# The structure step counts hold buffers by stage and endpoint class from
+# the databases alone. HOLD_STEPS adds the timing sessions (unbuffered,
+# routed and grt at each corner, then summary), about ten minutes each.
+CENSUS_WORK ?= $(CURDIR)/build/census
+HOLD_STEPS  ?= structure
+HOLD_CENSUS = FEQ_HOLD_STEP=$(1) FEQ_CORNER=$(2) FEQ_WORK=$(CENSUS_WORK)/hold \
+  FEQ_CTS_ODB=$(FLOW_RESULTS)/4_cts.odb FEQ_GRT_ODB=$(FLOW_RESULTS)/5_1_grt.odb \
+  FEQ_FINAL_ODB=$(FLOW_RESULTS)/6_final.odb FEQ_SPEF_SLOW=$(OWN_SPEF) FEQ_SPEF_FAST=$(OWN_SPEF) \
+  FEQ_SDC=constraints/feq_func.sdc openroad -no_init -exit -threads 1 scripts/hold_census.tcl
+
+.PHONY: hold-census clock-census
+
+hold-census:
+	mkdir -p $(CENSUS_WORK)/hold
+	for step in $(HOLD_STEPS); do \
+	  case $$step in \
+	    structure|summary) $(call HOLD_CENSUS,$$step,fast) || exit 1 ;; \
+	    grt) $(call HOLD_CENSUS,grt,fast) || exit 1 ;; \
+	    *) for corner in fast slow; do $(call HOLD_CENSUS,$$step,$$corner) || exit 1; done ;; \
+	  esac; \
+	done
+
+clock-census:
+	mkdir -p $(CENSUS_WORK)/clock
+	FEQ_ODB=$(OWN_ODB) FEQ_CORNER=slow FEQ_PARASITICS=$(OWN_SPEF) FEQ_WORK=$(CENSUS_WORK)/clock \
+	  FEQ_SDC=constraints/feq_func.sdc openroad -no_init -exit -threads 1 scripts/clock_census.tcl
 
 # --------------------------------------------------------------------
 # Sign-off

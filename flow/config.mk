@@ -92,7 +92,15 @@ export PRE_CTS_TCL            = $(FEQ_FLOW)/cts.tcl
 export POST_CTS_TCL           = $(FEQ_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 20
+# Hold is repaired to 15 ps over the SDC's 8 ps. From global route to the
+# routed SPEF of run 10, a scan input lost at most 11.6 ps at FF and a flop
+# D input 10.8 ps, and a chain neighbour on the same leaf meets hold by
+# 13.2 to 21 ps on its own, so that it needs no buffer at this margin as a
+# rule (runs/clock_hold.rst).
+export HOLD_SLACK_MARGIN      = 15
+# SRAM inputs lost up to 18.4 ps, so their clock pins carry 16 ps of hold
+# uncertainty, 8 ps over the SDC, until global route has been judged.
+export FEQ_SRAM_HOLD_UNCERTAINTY = 16
 export FEQ_CLOCK_LEAF_SLEW    = 40
 export FEQ_PORT_SKEW_TARGET   = 25
 

@@ -24,6 +24,17 @@ proc feq_port_registers {} {
   return $registers
 }
 
+# SRAM clock pins, which carry extra hold uncertainty in the flow
+proc feq_sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  return $pins
+}
+
 # Register clock arrivals of clk in ps, by corner and instance
 proc feq_clock_arrivals {} {
   set arrivals [dict create]

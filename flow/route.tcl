@@ -9,3 +9,7 @@ set_routing_layers -clock M4-M5
 
 # The stage's SDC comes from the tree stage, so the repair limit is set again.
 source $::env(FEQ_FLOW)/resize.tcl
+
+# SRAM clock pins keep their extra hold uncertainty for the repair here.
+source $::env(FEQ_FLOW)/report.tcl
+set_clock_uncertainty -hold $::env(FEQ_SRAM_HOLD_UNCERTAINTY) [feq_sram_clock_pins]

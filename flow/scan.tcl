@@ -77,3 +77,14 @@ proc scan_is_first_stage {inst domain} {
   }
   return [expr {[scan_clock_port [$source findITerm CLK]] ne $domain}]
 }
+
+# Chain record that the scan shift check reads. Every SDFH stage inverts
+# from SI to QN.
+proc scan_report_chain {report chain domain members} {
+  puts $report [format "chain %d  clock %-4s  flops %5d  inverting %s  first %s  last %s" \
+    $chain $domain [llength $members] [expr {[llength $members] % 2 ? "yes" : "no"}] \
+    [[lindex $members 0] getName] [[lindex $members end] getName]]
+  foreach inst $members {
+    puts $report "  [$inst getName]"
+  }
+}

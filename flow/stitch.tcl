@@ -104,13 +104,7 @@ foreach {chain domain members} $chains {
   }
   $scan_out connect $net
 
-  # Every SDFH stage inverts from SI to QN.
-  puts $report [format "chain %d  clock %-4s  flops %5d  inverting %s  first %s  last %s" \
-    $chain $domain [llength $members] [expr {[llength $members] % 2 ? "yes" : "no"}] \
-    [[lindex $members 0] getName] [[lindex $members end] getName]]
-  foreach inst $members {
-    puts $report "  [$inst getName]"
-  }
+  scan_report_chain $report $chain $domain $members
 }
 close $report
 puts [exec grep ^chain $::env(REPORTS_DIR)/scan_chains.txt]

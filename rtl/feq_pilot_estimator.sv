@@ -61,8 +61,8 @@ module feq_pilot_estimator (
   logic       valid_offset;
   logic       solving;
 
-  // The solve waits here for the constants when the symbol's table was
-  // completed just before its last beat.
+  // The AND never waits. Beats 256 to 511 issue only after the table's last
+  // write, so theta_ready follows it by 283 cycles or more, const_ready by 25.
   assign load_delta = theta_ready & const_ready;
 
   always_ff @(posedge clk) begin

@@ -143,8 +143,9 @@ Run 8
    ==============================  =============  ============  ===========
 
 At global route setup was -3.31 ps (TNS -10.7 ps) and hold +37.3 ps at SS
-and +19.5 ps at FF, after 733 hold buffers, against 1,214 on run 6 and
-1,323 on run 7. The slowest register clock pin was 64.1 ps at SS. With
+and +19.5 ps at FF. The global-route repair added 733 hold buffers, against
+1,214 on run 6 and 1,323 on run 7, on top of the 12,265 of the repair after
+the tree, so that run 8 holds 12,993 in all (``clock_hold.rst``, section 1). The slowest register clock pin was 64.1 ps at SS. With
 timing nearly met and no overflow, the run went on to detailed routing.
 
 Detailed routing took 97 minutes on 8 threads (27.5 GB) and ended with no
@@ -164,7 +165,9 @@ violation. Sign-off on the routed layout gave the figures below.
    Data slew over 320 ps at FF             18 pins              none
    Setup at SS, func                       +12.6 ps             +1.4 ps
    Hold at FF                              +10.9 ps             +4.5 ps
-   Hold buffers at global route            1,214                733
+   Hold buffers after the tree             not counted          12,265
+   Hold buffers added at global route      1,214                733
+   Hold buffers in the final database      not counted          12,993
    Placed cells                            87,614               86,705
    ======================================  ===================  ===================
 

@@ -379,7 +379,7 @@ def main():
 
     report.text(f"Clock split buffers: {len(splits)} cells, "
                 + ", ".join(f"{load} {value}" for load, value in zip(LOADS, figures(design.powers(splits))))
-                + " mW. The power check charges them to (top).")
+                + " mW, charged to their branches as in the power check.")
 
     # ----------------------------------------------------------------
     # Units with their clock trees

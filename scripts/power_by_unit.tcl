@@ -151,12 +151,14 @@ set units [lsort $units]
 # The routed netlist is flat, so its cells are grouped by the instance path
 # that synthesis kept in their names. Clock tree cells carry their clock
 # net in their name, so they are found by the prefixes that CTS gives them.
+# The split buffers of the clock fix count as tree cells, so that each is
+# charged to the branch of the net that it hangs on.
 set flat [expr {[llength $units] == 0}]
 if {$flat} {
   foreach cell [get_cells *] {
     set path [split [string map {\\ {}} [get_full_name $cell]] /]
     if {[regexp {^(clkbuf_|clkload|delaybuf_)} [lindex $path 0]]
-        || [regexp {^(clkbuf_|clkload|delaybuf_)} [lindex $path end]]} {
+        || [regexp {^(clkbuf_|clkload|delaybuf_|clock_split)} [lindex $path end]]} {
       set unit "(clock tree)"
     } elseif {[llength $path] == 1 && [regexp {^hold\d+$} [lindex $path 0]]} {
       set unit "(hold buffers)"

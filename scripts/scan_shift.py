@@ -360,6 +360,78 @@ def compare_chains(traced, recorded):
 
 
 # --------------------------------------------------------------------
+# Tree order
+# --------------------------------------------------------------------
+
+# The flow stitches each chain along the clock tree, so that the flops of
+# one leaf net form one run in a chain, and so do the flops behind one
+# clock gate. Ungated flops are held to the leaf rule only.
+def clock_sources(instances, cells):
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        cell = cells.get(master)
+        if cell is None:
+            continue
+        for pin, net in pins.items():
+            if pin in cell["pins"] and cell["pins"][pin]["direction"] == "output" and net:
+                drivers[net] = name
+    return drivers
+
+
+def clock_gate(flop, instances, cells, drivers):
+    net = instances[flop][1].get("CLK")
+    for _ in range(64):
+        name = drivers.get(net)
+        if name is None:
+            return None
+        master, pins = instances[name]
+        if master.startswith("ICG"):
+            return name
+        if not is_buffer(cells[master]):
+            raise Failure(f"clock of {flop} passes {name} ({master}), neither a buffer nor a gate")
+        entry = next(pin for pin in cells[master]["pins"] if cells[master]["pins"][pin]["direction"] == "input")
+        net = pins.get(entry)
+    raise Failure(f"clock of {flop} is more than 64 cells deep")
+
+
+def runs_broken(sequence):
+    broken = {}
+    closed = set()
+    previous = None
+    for key in sequence:
+        if key != previous:
+            if key in closed:
+                broken[key] = broken.get(key, 1) + 1
+            if previous is not None:
+                closed.add(previous)
+            previous = key
+    return broken
+
+
+def check_tree_order(traced, instances, cells):
+    drivers = clock_sources(instances, cells)
+    failing = []
+    for chain in range(9):
+        flops, _ = traced[chain]
+        leaves = [instances[flop][1].get("CLK") for flop in flops]
+        gates = [clock_gate(flop, instances, cells, drivers) for flop in flops]
+        gated = [gate for gate in gates if gate is not None]
+        leaf_breaks = runs_broken(leaves)
+        gate_breaks = runs_broken(gates)
+        gate_breaks.pop(None, None)
+        changes = sum(1 for first, second in zip(leaves, leaves[1:]) if first != second)
+        verdict = "fail" if leaf_breaks or gate_breaks else "pass"
+        print(f"chain {chain}  tree   {verdict}  {len(set(leaves))} leaves, {changes} leaf changes, "
+              f"{len(set(gated))} gates, {len(flops) - len(gated)} ungated flops")
+        for kind, breaks in (("leaf", leaf_breaks), ("gate", gate_breaks)):
+            for key, runs in sorted(breaks.items())[:3]:
+                print(f"  {kind} {key} entered {runs} times")
+        if verdict == "fail":
+            failing.append(chain)
+    return failing
+
+
+# --------------------------------------------------------------------
 # Simulation
 # --------------------------------------------------------------------
 
@@ -398,7 +470,10 @@ def main():
         print(f"{count} cell models from Liberty")
 
         # Order
-        differing = compare_chains(trace_chains(read_netlist(netlist), library[1]), recorded)
+        instances = read_netlist(netlist)
+        traced = trace_chains(instances, library[1])
+        differing = compare_chains(traced, recorded)
+        scattered = check_tree_order(traced, instances, library[1])
 
         # Pattern long enough that a chain one flop shorter cannot match
         # by chance.
@@ -442,12 +517,15 @@ def main():
             faults.append("simulation ended early")
         if differing:
             faults.append(f"chains {differing} differ from the stitch record")
+        if scattered:
+            faults.append(f"chains {scattered} leave a leaf or gate and enter it again")
         if faults:
             raise Failure(", ".join(faults))
     except Failure as failure:
         print(f"SCAN SHIFT FAIL: {failure}")
         sys.exit(1)
-    print("SCAN SHIFT PASS: 9 chains shift with their recorded flops, order, lengths and inversion")
+    print("SCAN SHIFT PASS: 9 chains shift with their recorded flops, order, lengths and inversion, "
+          "in tree order")
 
 
 if __name__ == "__main__":
