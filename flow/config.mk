@@ -101,6 +101,11 @@ export HOLD_SLACK_MARGIN      = 15
 # SRAM inputs lost up to 18.4 ps, so their clock pins carry 16 ps of hold
 # uncertainty, 8 ps over the SDC, until global route has been judged.
 export FEQ_SRAM_HOLD_UNCERTAINTY = 16
+# Setup is repaired to 10 ps at the tree and at global route only, since
+# the floorplan's repair would move the placement. Rotator lane 0
+# (entry_word to is_low) lost 3.3 ps on run 10 and 7.5 ps on the trial of
+# 1.2 between the tree and global route, where repair could not win it back.
+export FEQ_SETUP_MARGIN       = 10
 export FEQ_CLOCK_LEAF_SLEW    = 40
 export FEQ_PORT_SKEW_TARGET   = 25
 

@@ -126,6 +126,7 @@ feq_report_stage 4_cts_restitched
 # Setup and hold repair
 # --------------------------------------------------------------------
 
+set ::env(SETUP_SLACK_MARGIN) $::env(FEQ_SETUP_MARGIN)
 repair_timing_helper
 
 detailed_placement

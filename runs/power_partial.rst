@@ -156,6 +156,34 @@ judged on ``partial4``, the higher of the two.
 The report of R9 charges the 61 split buffers of the clock repair (0.770 mW
 at full load) to the top level. CB charges every tree cell, split buffers
 included, to the unit whose gate it hangs below, as the next table shows.
+Its hold buffer row holds only the 12,043 hold cells named at the top
+level. The other 950 of the 12,993 carry the name of the unit whose net
+they buffer (``clock_hold.rst``, section 1) and are charged to that unit.
+
+From release 1.2 on, the power check charges the split buffers to the
+branch of the net that they hang on, as CB does. Run on run 10's routed
+database and workload dumps, which repeat run 9, it moves only the rows
+below. Totals and ratios do not change.
+
+.. table:: Rows of the power check that move when split buffers join their branches, run 10, mW
+
+   ==============================  ================================  ================================
+   Row                             Split buffers at the top level    Split buffers in their branches
+                                   (full, partial4, mixed, idle)     (full, partial4, mixed, idle)
+   ==============================  ================================  ================================
+   Equalizer gate branch (tree)    1.600, 1.600, 1.601, 0.002        1.641, 1.641, 1.641, 0.002
+   Clock trunk, ungated            1.847, 1.840, 1.837, 1.748        2.272, 2.265, 2.262, 2.173
+   Rotator gate branches           0.944, 0.944, 0.944, 0.002        1.126, 1.126, 1.126, 0.002
+   Demapper gate branches          4.383, 2.412, 1.924, 0.004        4.398, 2.428, 1.939, 0.004
+   Packer and its branch           1.915, 1.892, 1.962, 0.021        1.933, 1.910, 1.981, 0.021
+   Output queue and its branches   2.501, 1.250, 0.843, 0.040        2.520, 1.258, 0.848, 0.040
+   Rest, by difference             5.653, 5.518, 5.712, 1.192        4.953, 4.828, 5.026, 0.767
+   Clock tree and gates            10.959, 8.764, 8.218, 1.779       11.729, 9.522, 8.974, 2.204
+   ==============================  ================================  ================================
+
+The clock tree with its gates now reads 11.729 mW at full load, the figure
+that CB gives for the tree, its gates and the split buffers. The column
+without pilots was not computed again.
 
 .. table:: Power by unit with its clock tree, mW (CB)
 
@@ -232,8 +260,8 @@ The slots 2 to 4 already stop at ``partial4``. What runs there is the tree
 below the unit gates, which feeds all 52 register gates of a lane, and the
 slot 0 and 1 trees, which do the work of the load. The clock tree with its
 gates and split buffers draws 11.73 mW at full load (30.6%) and 9.52 mW at
-``partial4``. The 12,043 hold buffers draw 1.362 mW at full load and
-1.115 mW at ``partial4``. How much of that the 100 ps of register skew
+``partial4``. The 12,043 hold buffers named at the top level draw
+1.362 mW at full load and 1.115 mW at ``partial4``. How much of that the 100 ps of register skew
 causes was not measured.
 
 Budget
