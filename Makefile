@@ -391,8 +391,10 @@ check-scan-fault:
 	  status=$$?; cat $(OWN_FAULT)/scan_order.txt; \
 	  test $$status -ne 0 && grep -q "chain 5  length  *[0-9]*  pass" $(OWN_FAULT)/scan_order.txt && \
 	  grep -q "SCAN SHIFT FAIL: chains \[6\] do not shift, chains \[5, 6\] differ" $(OWN_FAULT)/scan_order.txt
+	@if ! grep -q '^order tree$$' $(OWN_CHAINS); then \
+	  echo "scan tree-order case not run: the chains of this layout follow placement"; exit 0; fi; \
 	FEQ_ODB=$(OWN_ODB) FEQ_SCAN_CHAINS=$(OWN_CHAINS) FEQ_DAMAGED_ODB=$(OWN_FAULT)/scan_rule.odb \
-	  FEQ_DAMAGED_CHAINS=$(OWN_FAULT)/scan_rule_chains.txt $(OWN_OPENROAD) tests/faults/damage_scan_rule.tcl
+	  FEQ_DAMAGED_CHAINS=$(OWN_FAULT)/scan_rule_chains.txt $(OWN_OPENROAD) tests/faults/damage_scan_rule.tcl && \
 	$(PYTHON_EXE) scripts/scan_shift.py --odb $(OWN_FAULT)/scan_rule.odb --chains $(OWN_FAULT)/scan_rule_chains.txt \
 	  --work $(OWN_FAULT)/scan_rule --threads $(OWN_THREADS) > $(OWN_FAULT)/scan_rule.txt; \
 	  status=$$?; cat $(OWN_FAULT)/scan_rule.txt; \

@@ -92,20 +92,23 @@ export PRE_CTS_TCL            = $(FEQ_FLOW)/cts.tcl
 export POST_CTS_TCL           = $(FEQ_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-# Hold is repaired to 15 ps over the SDC's 8 ps. From global route to the
-# routed SPEF of run 10, a scan input lost at most 11.6 ps at FF and a flop
-# D input 10.8 ps, and a chain neighbour on the same leaf meets hold by
-# 13.2 to 21 ps on its own, so that it needs no buffer at this margin as a
-# rule (runs/clock_hold.rst).
-export HOLD_SLACK_MARGIN      = 15
-# SRAM inputs lost up to 18.4 ps, so their clock pins carry 16 ps of hold
-# uncertainty, 8 ps over the SDC, until global route has been judged.
+# FEQ_TREE_STITCH = 1 restitches the scan chains along the tree after the
+# clock fix and repairs hold to the margins measured for that order: 15 ps,
+# and 16 ps of hold uncertainty on the SRAM clock pins (8 ps over the SDC)
+# until global route has been judged. Run 10 lost at most 11.6 ps at a scan
+# input, 10.8 ps at a D input and 18.4 ps at an SRAM input to routing, and a
+# chain neighbour on the same leaf meets hold by 13.2 ps or more on its own
+# (runs/clock_hold.rst). Run 13 built it and missed setup on rotator lane 0,
+# so the release flow keeps the chains of placement and a 20 ps margin.
+FEQ_TREE_STITCH ?= 0
+export FEQ_TREE_STITCH
+ifeq ($(FEQ_TREE_STITCH),1)
+export HOLD_SLACK_MARGIN         = 15
 export FEQ_SRAM_HOLD_UNCERTAINTY = 16
-# Setup is repaired to 10 ps at the tree and at global route only, since
-# the floorplan's repair would move the placement. Rotator lane 0
-# (entry_word to is_low) lost 3.3 ps on run 10 and 7.5 ps on the trial of
-# 1.2 between the tree and global route, where repair could not win it back.
-export FEQ_SETUP_MARGIN       = 10
+else
+export HOLD_SLACK_MARGIN         = 20
+export FEQ_SRAM_HOLD_UNCERTAINTY =
+endif
 export FEQ_CLOCK_LEAF_SLEW    = 40
 export FEQ_PORT_SKEW_TARGET   = 25
 

@@ -109,7 +109,9 @@ unset_case_analysis [get_ports scan_en]
 # Setup from the free scan enable is not repaired at 889 ps, because
 # mission mode holds it low and shift runs at 10 ns. Its hold is repaired.
 set_false_path -setup -from [get_ports scan_en]
-set_clock_uncertainty -hold $::env(FEQ_SRAM_HOLD_UNCERTAINTY) [feq_sram_clock_pins]
+if {[feq_sram_hold_uncertainty] ne ""} {
+  set_clock_uncertainty -hold [feq_sram_hold_uncertainty] [feq_sram_clock_pins]
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -118,15 +120,16 @@ feq_report_stage 4_cts_tree
 source $::env(FEQ_FLOW)/clock_fix.tcl
 feq_report_stage 4_cts_split
 
-source $::env(FEQ_FLOW)/restitch.tcl
-estimate_parasitics -placement
-feq_report_stage 4_cts_restitched
+if {$::env(FEQ_TREE_STITCH)} {
+  source $::env(FEQ_FLOW)/restitch.tcl
+  estimate_parasitics -placement
+  feq_report_stage 4_cts_restitched
+}
 
 # --------------------------------------------------------------------
 # Setup and hold repair
 # --------------------------------------------------------------------
 
-set ::env(SETUP_SLACK_MARGIN) $::env(FEQ_SETUP_MARGIN)
 repair_timing_helper
 
 detailed_placement

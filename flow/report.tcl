@@ -24,7 +24,15 @@ proc feq_port_registers {} {
   return $registers
 }
 
-# SRAM clock pins, which carry extra hold uncertainty in the flow
+# Hold uncertainty of the SRAM clock pins in the flow, empty for the SDC's
+proc feq_sram_hold_uncertainty {} {
+  if {[info exists ::env(FEQ_SRAM_HOLD_UNCERTAINTY)]} {
+    return $::env(FEQ_SRAM_HOLD_UNCERTAINTY)
+  }
+  return ""
+}
+
+# SRAM clock pins, which can carry extra hold uncertainty in the flow
 proc feq_sram_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -279,7 +279,10 @@ foreach {chain domain members} $chains {
   }
 }
 
+# The record declares the order, so that the scan check holds the chains
+# to it.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report "order tree"
 foreach {chain domain members} $chains {
   set net [dict get $heads $chain]
   set leaves 0

@@ -10,8 +10,8 @@ set_routing_layers -clock M4-M5
 # The stage's SDC comes from the tree stage, so the repair limit is set again.
 source $::env(FEQ_FLOW)/resize.tcl
 
-set ::env(SETUP_SLACK_MARGIN) $::env(FEQ_SETUP_MARGIN)
-
-# SRAM clock pins keep their extra hold uncertainty for the repair here.
+# SRAM clock pins keep any extra hold uncertainty for the repair here.
 source $::env(FEQ_FLOW)/report.tcl
-set_clock_uncertainty -hold $::env(FEQ_SRAM_HOLD_UNCERTAINTY) [feq_sram_clock_pins]
+if {[feq_sram_hold_uncertainty] ne ""} {
+  set_clock_uncertainty -hold [feq_sram_hold_uncertainty] [feq_sram_clock_pins]
+}

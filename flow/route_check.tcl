@@ -6,7 +6,9 @@ source $::env(FEQ_FLOW)/report.tcl
 
 # The stage's SDC is written after this hook, so the SRAM clock pins go
 # back to the uncertainty of the mission SDC before the route is judged.
-unset_clock_uncertainty -hold [feq_sram_clock_pins]
+if {[feq_sram_hold_uncertainty] ne ""} {
+  unset_clock_uncertainty -hold [feq_sram_clock_pins]
+}
 
 feq_report_stage 5_1_grt
 
