@@ -336,7 +336,10 @@ odd length inverts its data.
    ==============  =====  ======  =========
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The order of the flops
-is written with each layout and can change from one run to the next.
+is written with each layout and can change from one run to the next. In
+1.0.1 the chains follow placement bands, and 5,571 of the 8,580 links
+between chain neighbours cross from one clock leaf to another
+(``runs/clock_hold.rst``).
 
 4. Port budgets
 ===============
@@ -485,3 +488,9 @@ it stands in ``signoff/pending`` with the figures of run 9.
 
 Setup at SS (+1.4 ps) and hold at FF (+4.5 ps) have little margin, so the
 chip should keep the port budgets of section 4 exactly.
+
+Release 1.2 was to lower the hold buffers, the register skew and the clock
+power of this layout on the same RTL, outline, pins and views interface.
+Its flow was built once (run 13) and missed setup, so it is not released,
+and every figure and view of this document is that of 1.0.1
+(``runs/clock_hold.rst``, section 15).

@@ -6,7 +6,74 @@
 Mitchell-FEQ release notes
 ==========================
 
-1. Release 1.0.1
+1. Release 1.2, not released
+============================
+
+Release 1.2 was to recover area and power on the frozen RTL (406b3b3)
+with the outline, pins, macros, keep-out and view interface of 1.0.1 kept:
+fewer hold buffers, less register skew and insertion, and a cheaper clock
+tree. Its flow restitches the scan chains along the clock tree after the
+clock fix, so that a chain takes the flops of one leaf together, and
+repairs hold to 15 ps with 16 ps of hold uncertainty on the SRAM clock
+pins, the margins measured on run 10 (``runs/clock_hold.rst``). Run 13
+built it from a clean checkout of 881c93e, which also repaired setup to
+10 ps at the tree and at global route.
+
+The targets of 1.2 are compared below with release 1.0.1 (run 10).
+
+.. table:: Targets of release 1.2, run 10 against run 13
+
+   ======================================  ===================  ===================  =====================
+   Figure                                  Run 10 (1.0.1)       Run 13               Target
+   ======================================  ===================  ===================  =====================
+   Hold buffers                            12,993               3,599                at most 6,000, met
+   Register skew at SS                     100.2 ps             102.7 ps             at most 60 ps, missed
+   Mean register clock arrival at SS       338.0 ps             338.2 ps             below 338.0, missed
+   Clock tree, gates, split buffers        11.73 mW             11.722 mW              15% lower, missed
+   Standard-cell area                      11,199 um2           10,514 um2           lower, met
+   Setup at SS, func                       +1.4 ps              -9.3 ps              no worse, missed
+   Hold at FF, func and shift              +4.5 ps              +4.8 ps              no worse, met
+   ======================================  ===================  ===================  =====================
+
+The sign-off of run 13 failed on setup and on ``rebuilt`` and passed every
+other check, the project's faults included. Its verdict is given below.
+
+.. code-block:: text
+
+   SIGNOFF FAIL feq (not signed off): 28 passed; failed: slack, rebuilt; not applicable: frozen, antenna, levels, record
+   OWN OPEN (power_partial_ratio pending)
+
+Standard-cell power of run 13 at TT, from the own power check on the
+routed netlist with SPEF (SRAMs apart, whose figures are estimates), is
+given below against run 10.
+
+.. table:: Standard-cell power, run 10 against run 13, mW
+
+   ============  ==================  ==================
+   Load          Run 10              Run 13
+   ============  ==================  ==================
+   Full          38.362              37.642
+   ``partial4``  29.153 (76.0%)      28.589 (75.9%)
+   Mixed         27.911 (72.8%)      27.349 (72.7%)
+   Idle          3.210 (8.4%)        3.216 (8.5%)
+   ============  ==================  ==================
+
+``make signoff`` took 3 hours 51 minutes at 8 threads. The
+partial-load row stays in ``signoff/pending`` with the figures of the
+signed-off release.
+
+The current release therefore stays 1.0.1, whose commit is 6a32ff9 and
+which stays buildable from its own checkout. On main the 1.2 steps are
+behind ``FEQ_TREE_STITCH`` and off, and the setup margin is gone. With the
+switch off, run 14 took run 10's placement through the tree and global
+route of main at 8 threads and rebuilt run 10's databases of both stages
+instance for instance (sorted dumps of 89,713 and 90,554 instances), with
+equal stage reports and an equal SDC, and the synthesized netlist is
+unchanged apart from its source attributes. No ``make signoff`` of main
+since 6a32ff9 has been run, so detailed routing, the views and the
+sign-off of this commit rest on that evidence.
+
+2. Release 1.0.1
 ================
 
 Release 1.0.1 changes the hand-off views of release 1.0 and nothing else.
@@ -48,13 +115,14 @@ verdicts are given below.
    OWN OPEN (power_partial_ratio pending)
    SIGNOFF PASS feq: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Every figure of 1.0 in section 3 stands for 1.0.1. The commits after
-6a32ff9 add documents, run records and power measurements that the
-sign-off does not read. Release 1.0 stays buildable from its own checkout
+Every figure of 1.0 in section 4 stands for 1.0.1. The commits after
+6a32ff9 add the 1.2 flow behind its switch (section 1), the project's own
+faults, which the sign-off plants in copies of the build, the hold and
+clock census, documents, run records and power measurements. Release 1.0 stays buildable from its own checkout
 of 70a33a1, where a clean rebuild can fail ``rebuilt`` on the order of the
 ``scan_en`` groups alone.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is the frozen RTL of commit 406b3b3 implemented as one flat
@@ -65,7 +133,7 @@ clean checkout of commit 70a33a1, followed by ``signoff run
 signoff/feq.toml --release`` on the same checkout. The commits after
 70a33a1 change only documents and run records.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The repository holds everything that rebuilds the macro. The table lists
@@ -91,7 +159,7 @@ its parts.
    Run records                      ``runs/``
    ===============================  ==================================================
 
-3. Sign-off of release 1.0
+4. Sign-off of release 1.0
 ==========================
 
 The verdicts of run 9 are given below: the sign-off of ``make signoff``
@@ -108,7 +176,7 @@ figures in the README and in ``runs/signoff.csv``. Setup at SS is +1.4 ps
 and hold at FF +4.5 ps, both with 5% OCV on extracted parasitics. The
 views that run 9 rebuilt equal the committed ones byte for byte.
 
-4. Open items
+5. Open items
 =============
 
 One target of the specification is missed. It is listed below with the
@@ -124,7 +192,7 @@ figures of run 9.
                                                                        at best 66.6% (``runs/power_partial.rst``)
    ==================================  ==============================  ==================================================
 
-5. Rebuilding
+6. Rebuilding
 =============
 
 The macro rebuilds from a clean checkout with the installed tools that the

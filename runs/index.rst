@@ -25,6 +25,10 @@ uncertainty, ideal clocks before the tree. Hold is before any hold repair.
    8     GDS, whole sign-off             406b3b3       +1.4      0       +4.5 (FF)    0         0      11,199     ``clock_tree.rst``
    9     GDS, release run                406b3b3       +1.4      0       +4.5 (FF)    0         0      11,199     ``release.rst``
    10    GDS, release run 1.0.1          406b3b3       +1.4      0       +4.5 (FF)    0         0      11,199     ``release_1_0_1.rst``
+   11    Global route, stopped           406b3b3       -7.5 **   -13     +14.1 (FF)   0         n/a    10,519 **  ``clock_hold.rst``
+   12    Tree, stopped                   406b3b3       n/a       n/a     n/a          n/a       n/a    n/a        ``clock_hold.rst``
+   13    GDS, whole sign-off             406b3b3       -9.3      -21     +4.8 (FF)    0         0      10,514     ``clock_hold.rst``
+   14    Global route, stopped           406b3b3       -3.31 **  -11     +19.5 (FF)   0         n/a    11,199 **  ``clock_hold.rst``
    ====  ==============================  ============  ========  ======  ===========  ========  =====  =========  ==========================
 
 \* Standard-cell area of the synthesized netlist, before scan swap, repair and
@@ -42,3 +46,12 @@ exactly.
 
 \** Run 7 was stopped at global route, so its figures are the flow's own,
 with global-route parasitics, and its area is that of the placed cells.
+
+Runs 11, 12 and 14 took the placement of run 10. Runs 11 and 12 tried the
+1.2 flow (chains restitched along the tree, hold margins measured on run
+10) at 4 threads, run 12 with a tree without dummy loads, and were stopped
+at global route and at the tree. Run 13 built the 1.2 flow of 881c93e,
+which also repaired setup to 10 ps, from a clean checkout at 8 threads.
+Run 14 took main at eb565c8, with the 1.2 steps off, through the tree and
+global route at 8 threads and rebuilt the databases of run 10 at both
+stages instance for instance.

@@ -17,7 +17,17 @@ T0 to T3 along the north edge, symbol buffer macros S0 to S3 along the
 south edge, standard cells coloured by unit, the keep-out in the north-east
 corner and the pins on their edges. The supply mesh is left out.
 
-**Status: release 1.0.1, sign-off passes, the block is not complete.**
+**Status: release 1.0.1 (commit 6a32ff9) is the signed-off release, and
+the block is not complete.** Release 1.2, area and power recovery on the
+frozen RTL, was built once (run 13, section "Release 1.2 attempt") and
+missed setup, so it is not released and its flow stays off by default
+(`FEQ_TREE_STITCH = 0`). With that setting, main runs the steps of
+6a32ff9 on a synthesized netlist that is unchanged apart from source
+attributes, and run 14 rebuilt run 10's databases after the tree and after
+global route instance for instance from run 10's placement. No `make
+signoff` of main since 6a32ff9 has been run, so that main's own sign-off
+of the 1.0.1 layout rests on this evidence.
+
 Run 10 is the release run of 1.0.1: `make signoff` from a clean checkout
 of 6a32ff9 (RTL 406b3b3), then `signoff run signoff/feq.toml --release` on
 the same checkout. The sign-off inside `make signoff` gave `SIGNOFF PASS`
@@ -26,9 +36,11 @@ passed, the record included). The own checks gave `OWN OPEN`, because the
 partial-load power target is missed (76.0% of full load at 4 bits a
 subcarrier against 65%, `runs/power_partial.rst`). The verdicts and their
 lines are in `runs/release_1_0_1.rst` and `runs/release_1_0_1_signoff.txt`.
-The commits after 6a32ff9 add documents, run records, the case
-`tests/cases/partial4_nopilot` and the power measurements `make
-power-budget` and `make power-nopilot`, none of which the sign-off reads.
+The commits after 6a32ff9 add the 1.2 flow behind its switch, the
+project's own faults in `signoff/feq.toml`, the hold and clock census
+(`make hold-census`, `make clock-census`), a tree-order rule in the scan
+check for restitched chains, documents, run records and power
+measurements.
 
 Release 1.0.1 changes only the hand-off views of release 1.0
 (`doc/release.rst`). The LEF of 1.0 obstructs M1 to M4 over the whole
@@ -90,6 +102,40 @@ own timing.
 | RTL line and branch coverage | 90% | 98.1% lines, 97.5% branches | `signoff` coverage |
 | Mutants caught | 85%, 70% of control | 90%, 90% | `signoff` mutants |
 | Committed views against a rebuild | equal | 4 of 4 | `signoff` rebuilt |
+
+## Release 1.2 attempt
+
+Release 1.2 was to recover area and power on the frozen RTL, with outline,
+pins, macros, keep-out and the view interface unchanged. Its flow
+(`make signoff FEQ_TREE_STITCH=1`) restitches the scan chains along the
+clock tree after the clock fix and repairs hold to margins measured on run
+10 (`runs/clock_hold.rst`). Run 13 built it from a clean checkout of
+881c93e, which also repaired setup to 10 ps. The targets of the release
+are compared below with run 10.
+
+| Figure | Run 10 (1.0.1) | Run 13 (1.2 flow) | Target of 1.2 |
+|---|---|---|---|
+| Hold buffers | 12,993 (12,043 named at the top level) | 3,599 | at most 6,000, met |
+| Register skew at SS | 100.2 ps | 102.7 ps | at most 60 ps, **missed** |
+| Mean register clock arrival at SS | 338.0 ps | 338.2 ps | below 338.0 ps, **missed** |
+| Clock tree, gates and split buffers, full load | 11.73 mW | 11.722 mW | 15% lower, missed |
+| Standard-cell area | 11,199 um2 | 10,514 um2 | lower, met |
+| Setup at SS, func | +1.4 ps | -9.3 ps | no worse, **missed** |
+| Hold at FF, func and shift | +4.5 ps | +4.8 ps | no worse, met (aim +10 ps missed) |
+| Placed cells | 86,705 | 77,296 | |
+
+The sign-off of run 13 gave `SIGNOFF FAIL feq (not signed off): 28
+passed; failed: slack, rebuilt` (`runs/run13_signoff.txt`). Setup misses
+on rotator lane 0 (`entry_word[24]` to `qs_high[14]`), whose capture clock
+comes 60 ps before its launch clock, and `rebuilt` fails because the
+committed views are those of 1.0.1. The restitch cut the hold buffers by
+72% and left the tree as it was, so that skew and insertion did not move.
+A balancing step tried on the tree stopped at 86.8 ps, and smaller tree
+buffers save clock power only with more insertion and skew
+(`runs/clock_hold.rst`, sections 11 to 15). Both chain orders keep nine
+chains: 0 and 4 of 1,062 flops and 1 to 3 and 5 to 7 of 1,063 on `clk`,
+and 8 of 87 on `pclk`. Along placement (1.0.1) 5,571 of the 8,580 links
+between neighbours cross a clock leaf, along the tree (run 13) 938.
 
 ## Layout of the repository
 
@@ -160,12 +206,27 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
   clock gate, and `make power-nopilot` measures the burst without pilots
   on the routed netlist. Like `make check-power`, the latter ends with a
   failure while the partial-load ratio is over its limit.
+- `make hold-census` counts the hold buffers of the last layout by the
+  stage that added them and by the endpoint class that they protect, and
+  with `HOLD_STEPS` also by the corner that needs them. `make
+  clock-census` splits the clock insertion at SS into port, trunk, gate,
+  branch and leaf, and gives the skew by gate domain.
+- `signoff run` plants the project's own faults of `signoff/feq.toml`:
+  two RTL patches that the bench must catch and a damaged build for each
+  own check that `make signoff` runs. The power and summary faults read
+  the outputs of the own checks and run only with `--release`.
+- `FEQ_TREE_STITCH=1` builds the flow of the release 1.2 attempt (run 13).
 - `FLOW_VARIANT=NAME` keeps a second layout beside the main one.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure and cause. Open at
-this commit:
+Each miss of the signed-off release stands in `signoff/pending` with its
+figure and cause. Open at this commit:
+
+- Release 1.2 is not released. Its flow misses setup by 9.3 ps on rotator
+  lane 0, and it leaves the register skew (102.7 ps against 60 ps), the
+  mean clock arrival (338.2 ps against below 338.0 ps) and the clock tree
+  power as they were (`runs/clock_hold.rst`, section 15).
 
 - Partial-load power: 76.0% (29.15 of 38.36 mW) of full load with every
   data subcarrier at 4 bits, against 65%. The burst without pilots draws
