@@ -124,7 +124,8 @@ are compared below with run 10.
 | Hold at FF, func and shift | +4.5 ps | +4.8 ps | no worse, met (aim +10 ps missed) |
 | Placed cells | 86,705 | 77,296 | |
 
-The sign-off of run 13 gave `SIGNOFF FAIL feq (not signed off): 28
+The routed layout of run 13 is drawn in `runs/run13_route.png` by `make
+picture-final`. The sign-off of run 13 gave `SIGNOFF FAIL feq (not signed off): 28
 passed; failed: slack, rebuilt` (`runs/run13_signoff.txt`). Setup misses
 on rotator lane 0 (`entry_word[24]` to `qs_high[14]`), whose capture clock
 comes 60 ps before its launch clock, and `rebuilt` fails because the
