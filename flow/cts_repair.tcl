@@ -130,6 +130,9 @@ if {$::env(FEQ_TREE_STITCH)} {
 # Setup and hold repair
 # --------------------------------------------------------------------
 
+if {$::env(FEQ_SETUP_MARGIN) ne ""} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(FEQ_SETUP_MARGIN)
+}
 repair_timing_helper
 
 detailed_placement

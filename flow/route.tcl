@@ -10,6 +10,10 @@ set_routing_layers -clock M4-M5
 # The stage's SDC comes from the tree stage, so the repair limit is set again.
 source $::env(FEQ_FLOW)/resize.tcl
 
+if {$::env(FEQ_SETUP_MARGIN) ne ""} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(FEQ_SETUP_MARGIN)
+}
+
 # SRAM clock pins keep any extra hold uncertainty for the repair here.
 source $::env(FEQ_FLOW)/report.tcl
 if {[feq_sram_hold_uncertainty] ne ""} {

@@ -153,6 +153,15 @@ command = "make check-scan"
 says    = "(recorded at 700) traced"
 needs   = ["build/flow/results/asap7/feq/base/6_final.odb"]
 
+# Two flops of chain 2 trade places in the database and in the chain
+# report, so that the chain shifts as recorded but leaves its leaf.
+[[fault]]
+name    = "scan_tree_order"
+build   = "odb=build/flow/results/asap7/feq/base/6_final.odb; chains=build/flow/reports/asap7/feq/base/scan_chains.txt; FEQ_ODB=$odb FEQ_DAMAGED_ODB=$odb.damaged FEQ_SCAN_CHAINS=$chains FEQ_DAMAGED_CHAINS=$chains.damaged openroad -threads 3 -no_init -exit tests/faults/damage_scan_rule.tcl; mv $odb.damaged $odb; mv $chains.damaged $chains"
+command = "make check-scan"
+says    = "chains [2] leave a leaf or gate and enter it again"
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb"]
+
 [[fault]]
 name    = "xprop_pready"
 build   = "odb=build/flow/results/asap7/feq/base/6_final.odb; FEQ_ODB=$odb FEQ_DAMAGED_ODB=$odb.damaged openroad -threads 3 -no_init -exit tests/faults/damage_xprop.tcl; mv $odb.damaged $odb"
