@@ -156,6 +156,11 @@ foreach swap $swaps {
 }
 close $record
 
+# The swaps are made on the routed database read afresh (eco_apply.tcl),
+# since extraction has rewritten the wires of this session's database.
 if {[llength $swaps] > 0} {
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  set ::env(FEQ_ECO_IN)    $::env(RESULTS_DIR)/5_route.odb
+  set ::env(FEQ_ECO_OUT)   $::env(RESULTS_DIR)/6_1_fill.odb
+  set ::env(FEQ_ECO_SWAPS) $::env(REPORTS_DIR)/6_0_eco_swaps.txt
+  puts [exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit $::env(FEQ_FLOW)/eco_apply.tcl 2>@1]
 }
