@@ -689,7 +689,99 @@ The setup miss needs the rotator lane 0 launch clock brought closer to
 its capture clock, the skew that section 14 could not remove in general,
 or an ECO of the routed database, neither of which was tried.
 
-16. What was not run or checked
+16. Setup ECO on the routed database of run 13 (run 15)
+=======================================================
+
+Run 15 is a copy of run 13's build, on which the density-fill stage of the
+flow (``do-6_1_fill``) ran with a setup ECO as its hook and the final
+report, the GDS and the views followed. Its inputs equal run 13's routed
+database byte for byte (``5_route.odb``). Four kinds of repair were tried
+in that order. Each read a SPEF extracted in its session with the rules of
+the final report, for both corners, which gives the final report's -9.26
+ps at SS exactly.
+
+.. table:: Setup repairs tried on run 13's routed database
+
+   ==========================================  ================================  ==============  ===========
+   Repair                                      Cells changed                     Setup at SS     Routing
+   ==========================================  ================================  ==============  ===========
+   ``repair_timing``, sizing and threshold     75 (20 upsized, 55 swapped)       -1.32 ps        not reached
+   swap, no buffers, scan flops barred by
+   ``DONT_USE_CELLS``
+   The same with buffering                     86 resized, 4 buffers             +0.13 ps        not reached
+   The same with the SLVT scan flop allowed    8 resized (2 up), 2 buffers       +12.53 ps       stopped
+   Threshold swap alone, own loop              6 swapped                         +13.60 ps       none needed
+   (``flow/eco_setup.tcl``)
+   ==========================================  ================================  ==============  ===========
+
+The sizing repairs stop on the path of ``entry_word[24]`` to
+``qs_high[14]``, whose every logic cell is already SLVT. What is left on
+it is the clock-to-output of the launching flop and the setup time of the
+capturing one, and the flow keeps its scan flop (``SDFHx1``, LVT) out of
+repair through ``DONT_USE_CELLS``. The third repair moved 10 cells, and
+their 23 nets were unrouted for the detailed router. The router's first
+pass then worked over the whole die, as in a full route, and reached
+810,692 markers at 30% after 7 minutes with 28.4 GB, so that run was
+stopped.
+
+The threshold swap changes no size and no pin, so the routing stays as it
+is. While the worst slack at SS is under 12 ps, the cell with the largest
+delay on the worst path that has an SLVT twin of the same size and pins
+takes the twin: the launching flop and the logic first, the capturing flop
+once nothing before it is left. A swap that takes the worst hold slack at
+FF under 9 ps is undone and the cell is kept. The swaps of run 15 are
+given below. Hold at FF stayed at 10.00 ps in the flow's view after each
+of them, so that none was undone.
+
+.. table:: Threshold swaps of run 15 (``6_0_eco_swaps.txt``)
+
+   ===================================================  =================  =========================
+   Cell                                                 From, to           Setup at SS after (ps)
+   ===================================================  =================  =========================
+   ``u_back/g_lane[0].u_rotator/entry_word[24]``        SDFHx1 L, SL       -3.47
+   ``u_back/u_packer/fill[0]``                          SDFHx1 L, SL       +6.68
+   ``u_back/g_lane[0].u_rotator/qs_high[14]``           SDFHx1 L, SL       +9.62
+   ``u_back/g_lane[0].u_rotator/is_low[16]``            SDFHx1 L, SL       +11.20
+   ``u_back/g_lane[0].u_rotator/_05800_``               OA211x2 R, SL      +11.80
+   ``u_back/g_lane[0].u_rotator/_05730_``               OR3x1 L, SL        +13.60
+   ===================================================  =================  =========================
+
+The first GDS of run 15 was written from the database of the ECO's own
+session. ``signoff`` then failed lvs (``gds/wires``: 8 wires, vias or
+pins of the database missing from the GDS, on M2) and drc (rules M2.S.2,
+M2.S.6 and V1.S.3, which stock blocks do not break). Extraction had
+rewritten the order of every wire in that session, the DEF came out with
+649,000 lines against 1,831,000, and KLayout joined 8 short M2 segments
+of it ("Joining path ... because of short-edged begin or end segments").
+The swaps are therefore made by ``flow/eco_apply.tcl`` in a session of
+its own on ``5_route.odb`` as read from its file. The DEF of the final
+report then differs from run 13's in the six swapped cells alone, the
+merge gives no such warning, and lvs passed 7 of 7 on it. The ECO ran
+twice on the same input and wrote the same database byte for byte.
+
+A sign-off of run 15 without ``--record`` (``-j 6``, its own output
+folder) gave ``SIGNOFF FAIL feq (not signed off): 29 passed; failed:
+faults, record``. ``record`` compares with ``runs/signoff.csv`` and
+failed on the standard-cell area (10,514 against the recorded 11,199
+um2, beyond the 2% allowed), as a run without ``--record`` must after a
+layout change. The scan tree-order fault failed because run 13's chain
+record was written before the restitch step declared ``order tree`` on
+its first line, so the scan check did not judge the order. With that line
+put before a copy of the record, ``make check-scan`` passed on run 15
+(``SCAN SHIFT PASS: 9 chains shift ... in tree order``) and failed on the
+fault's damaged copy (``SCAN SHIFT FAIL: chains [2] leave a leaf or gate
+and enter it again``). Slack passed 36 of 36: setup at SS +13.6 ps (now on
+``u_packer/fill[0]`` to ``u_output/g_entry[0].stored[94]``), +241.1 ps at
+TT on rotator lane 0, hold +4.8 ps at FF on ``tbl_tdata[12]`` as in run
+13, and +8.6 ps at SS on ``scan_in[6]``. The own checks of run 15 gave
+the figures of run 13 apart from the SLVT share (26.3%, 20,294 of 77,296
+cells), and power failed on the partial-load ratio alone (75.9%).
+
+The tree stage of the commit that turns the 1.2 flow on (de38872) rebuilt
+run 13's ``4_cts.odb`` instance for instance from run 13's placement at 8
+threads (sorted dumps of 80,882 instances).
+
+17. What was not run or checked
 ===============================
 
 * Shift mode was timed with ``scan_en`` free. With it held at 1, OpenSTA
@@ -705,8 +797,9 @@ or an ECO of the routed database, neither of which was tried.
 * Runs 11 and 12 ran at 4 threads and run 13 at 8, so that the setup
   margin is judged across two thread counts. No run tried the margin at
   the same thread count as one without it.
-* No ECO of run 13's routed database was tried for its setup miss, and
-  the views of run 13 were not committed.
+* The ECO was not tried with resizing and a detailed route limited to the
+  changed nets, and the drc and lvs failures of the first GDS of run 15
+  were not traced beyond the joined M2 segments.
 * Run 14 checked the default flow of main through global route only.
   Its detailed routing, views and sign-off were not run.
 * The tree-order fault of the scan check ran in run 13's sign-off, which
