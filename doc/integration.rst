@@ -8,13 +8,16 @@ Mitchell-FEQ integration notes
 
 ``feq`` is the Mitchell-FEQ equalizer and soft demapper, delivered as one
 flat ASAP7 hard macro. Its datapath runs on ``clk`` at 889 ps and its APB
-slave on ``pclk`` at 10 ns. Each figure below names its run. Most come
-from the routed layout of run 9, the release run of 1.0 (frozen RTL
-406b3b3, clean checkout of 70a33a1), whose sign-off passed, and the rest
-from run 6, whose macros, pins and scan chains were placed by the same
-scripts. The hand-off views are those of release 1.0.1, which ``make
-views`` writes from the same routed database. Section 6 lists what is
-still open.
+slave on ``pclk`` at 10 ns. Each figure below names its run. The hand-off
+views are those of release 1.2, which ``make views`` wrote from the
+routed database of run 15 and which run 16, the release run of 1.2 (frozen
+RTL 406b3b3, clean checkout of 3f07768), rebuilt; its sign-off passed
+(``runs/release_1_2.rst``). The clocks, scan chains, supply drop, LEF and
+open items are those of run 16. Outline, pins and macros are those of run
+9, the release run of 1.0, and of run 6, whose macros and pins were placed
+by the same scripts: release 1.2 keeps its floorplan, pins and placement
+(run 13 repeated run 10's placement, which repeats run 9's). Section 6
+lists what is still open.
 
 1. Block
 ========
@@ -35,7 +38,7 @@ R0. The outline and contents are given below.
                         offset in the LEF)
    Orientation          R0. The LEF has no ``SYMMETRY`` statement, and the pin
                         edges and the keep-out corner below hold for R0 only
-   Standard cells       86,705 placed (run 9), 8,589 of them scan flip-flops
+   Standard cells       77,296 placed (run 16), 8,589 of them scan flip-flops
    SRAM macros          Eight ``fakeram_256x64``, 16.72 x 42.00 um each
    Signal routing       M2 to M7
    Supply routing       M1 and M2 rails, straps on M5 to M9, pins on M9
@@ -117,31 +120,32 @@ than covering whole layers. ``flow/views.tcl`` removes the keep-out
 obstructions of the database before it writes the abstract, in its own
 session, and the routed database on disk is not changed. The table gives
 the share of the die that each layer's obstructions cover in the LEF of
-release 1.0.1, as the view check printed it for run 9's database, with
-that of release 1.0 beside it.
+release 1.2, as the view check printed it for run 16's database, with
+those of releases 1.0.1 (run 9's database) and 1.0 beside it.
 
 .. table:: LEF obstructions
 
-   ======================  ===========  ===========
-   Layer                   1.0.1        1.0
-   ======================  ===========  ===========
-   M1                      92.5%        93.6%
-   M2                      94.2%        95.2%
-   M3                      75.4%        76.4%
-   M4                      66.9%        68.0%
-   M5                      17.6%        17.6%
-   M6                      28.3%        28.3%
-   M7                      13.8%        13.8%
-   M8                      20.7%        20.7%
-   M9                      21.3%        21.3%
-   LVTN, LVTP              16.5%        16.5%
-   RVTN, RVTP              13.8%        13.8%
-   SLVTN, SLVTP            6.9%         6.9%
-   ======================  ===========  ===========
+   ======================  ===========  ===========  ===========
+   Layer                   1.2          1.0.1        1.0
+   ======================  ===========  ===========  ===========
+   M1                      92.5%      92.5%        93.6%
+   M2                      94.2%      94.2%        95.2%
+   M3                      75.6%      75.4%        76.4%
+   M4                      66.3%      66.9%        68.0%
+   M5                      17.1%      17.6%        17.6%
+   M6                      27.9%      28.3%        28.3%
+   M7                      13.8%      13.8%        13.8%
+   M8                      20.7%      20.7%        20.7%
+   M9                      21.3%      21.3%        21.3%
+   LVTN, LVTP              17.5%      16.5%        16.5%
+   RVTN, RVTP              12.3%      13.8%        13.8%
+   SLVTN, SLVTP            7.5%       6.9%         6.9%
+   ======================  ===========  ===========  ===========
 
 In the square, the LEF of release 1.0 had 26 obstruction rectangles on M1
 to M4 (2 on M1, 2 on M2, 1 on M3 and 21 on M4), and that of release 1.0.1
-has none. Above M4 both have the same 16 rectangles there (6 on M5, 6 on
+has none, nor has that of 1.2 (view check of run 16). Above M4 1.0 and
+1.0.1 have the same 16 rectangles there (6 on M5, 6 on
 M6, 2 on M7, 1 on M8 and 1 on M9) and the VDD pin on M9. The two LEF files
 differ only in M1 to M4 obstruction rectangles that reach to within 0.9 um
 of the square, because the writer no longer merges the block's shapes
@@ -234,20 +238,20 @@ pins of each net.
 
 Static IR drop must stay within 3% per rail, and the drops of the block's
 grid and the chip's grid add at the block's pins. The block's own worst
-drop in the sign-off of run 9 and the share left for the chip are given
+drop in the sign-off of run 16 and the share left for the chip are given
 below.
 
-.. table:: Static IR drop, run 9
+.. table:: Static IR drop, run 16
 
    =====  ========================  ======  ============================
    Rail   Block's own worst drop    Limit   Left for the chip grid
    =====  ========================  ======  ============================
-   VDD    1.56% (11.0 mV)           3%      1.44% (10.1 mV)
-   VSS    1.24% (8.7 mV)            3%      1.76% (12.3 mV)
+   VDD    1.57% (11.0 mV)         3%      1.43% (10.0 mV)
+   VSS    1.24% (8.7 mV)          3%      1.76% (12.3 mV)
    =====  ========================  ======  ============================
 
 The analysis ran at TT with a 0.70 V supply on the bench's workload
-(87.7 mW). Each SRAM drew 6.16 mW, which is the figure of its typical-only
+(87.0 mW). Each SRAM drew 6.16 mW, which is the figure of its typical-only
 Liberty view on that workload and more than the 3 mW a macro that the
 specification takes. The drop is therefore an estimate. The chip's grid
 must keep its own drop at the M9 pins within the right-hand column under the
@@ -266,12 +270,20 @@ The clocks are given below with their periods in each mode.
 
    =====  ======  ======  =====  ===========  ==================  =====================
    Clock  func    shift   Duty   Uncertainty  Driver assumed      Mean register arrival
-                                 setup, hold                      SS, TT, FF (run 9)
+                                 setup, hold                      SS, TT, FF (run 16)
    =====  ======  ======  =====  ===========  ==================  =====================
-   clk    889 ps  10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   337.9, 251.3, 204.5 ps
-   pclk   10 ns   10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   150.5, 109.7, 87.8 ps
+   clk    889 ps  10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   338.2, 251.6, 204.8 ps
+   pclk   10 ns   10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   148.7, 108.8, 87.3 ps
    =====  ======  ======  =====  ===========  ==================  =====================
 
+At the ports the chip sees the clock through the registers at the pins.
+Every port register of ``clk`` (262 in func) lies within 34.2 ps of the
+mean arrival at SS, 29.6 ps at TT and 26.5 ps at FF, against the 44.45 ps
+that the port budgets allow, the farthest being
+``u_front/u_estimator/start$_SDFF_PP0_``; those of ``pclk`` (67) lie
+within 2.8, 3.7 and 4.1 ps (``signoff`` clocks, run 16). The register skew
+inside the block, 102.7 ps at SS, 78.3 ps at TT and 64.6 ps at FF for
+``clk``, lies between internal registers and is timed inside the block.
 The duty cycle is that of the SDC's default waveform. The chip must keep
 the jitter of each clock at its pin within the uncertainty above.
 
@@ -321,11 +333,12 @@ shown below.
                                                       in which ``rst_n`` falls
    =====  ===========  =============  ======  ======  =========================================
 
-``scan_en`` opens every clock gate. The scan chains of run 6 are listed
-below. ASAP7 scan flip-flops have only an inverting output, so a chain of
-odd length inverts its data.
+``scan_en`` opens every clock gate. The scan chains of run 16 are listed
+below; their count, lengths, clocks and ports are those of every run
+since run 6. ASAP7 scan flip-flops have only an inverting output, so a
+chain of odd length inverts its data.
 
-.. table:: Scan chains, run 6
+.. table:: Scan chains, run 16
 
    ==============  =====  ======  =========
    Chains          Clock  Flops   Inverting
@@ -337,9 +350,13 @@ odd length inverts its data.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The order of the flops
 is written with each layout and can change from one run to the next. In
-1.0.1 the chains follow placement bands, and 5,571 of the 8,580 links
-between chain neighbours cross from one clock leaf to another
-(``runs/clock_hold.rst``).
+1.2 each chain is stitched along the clock tree after the tree is built,
+so that it takes the flops of one leaf together and enters each gate
+domain once: 938 of the 8,580 links between chain neighbours cross from
+one clock leaf to another, against 5,571 along the placement bands of
+1.0.1 (``runs/clock_hold.rst``). The chain record of the flow declares
+that order on its first line, and the scan check then holds each chain to
+it.
 
 4. Port budgets
 ===============
@@ -370,8 +387,8 @@ minimum. The delays of each interface are listed below.
 Every delay is referenced to a register clock pin at the mean clock arrival
 of its clock, so the clock's insertion delay in the block is already
 counted. The hand-off SDC names these pins with ``-reference_pin``
-(``u_back/rotator_tag[1][1]$_DFF_P_/CLK`` for clk and
-``u_apb/prdata[27]$_SDFFE_PP0P_/CLK`` for pclk in run 6).
+(``u_front/stage_index[7][2]$_DFFE_PP_/CLK`` for clk and
+``u_apb/prdata[6]$_SDFFE_PP0P_/CLK`` for pclk in the SDC of 1.2).
 
 The reset inputs carry no hold check. Their path from the pin to the first
 synchronizer stage is bounded at 889 ps in mission mode. In shift mode the
@@ -400,7 +417,7 @@ are given below.
 ``make views`` writes the hand-off views of the routed database into
 ``build/views`` and checks them against the database. The check requires
 every port of the database in the LEF, both Liberty models and the netlist
-(all 353 on run 9), and no LEF shape below M5 in the keep-out, and it
+(all 353 on run 16), and no LEF shape below M5 in the keep-out, and it
 fails on any shape of the database below M5 inside the keep-out.
 ``make views-fault`` shows it failing on damaged views, on the LEF of
 release 1.0 (``tests/cases/views_1_0``) and on a database with a wire drawn
@@ -462,35 +479,39 @@ The SRAM has only a typical view (TT, 0.7 V, 25 C), and the flow and both
 block models read that view at every corner. The SS and FF models therefore
 carry the SRAM arcs of the typical view, widened by the doubled derate
 above in place of slow and fast SRAM data. ``signoff/feq.toml`` sets no
-derate of its own for the macro. The SRAM power (49.3 mW of the 87.7 mW
-workload total at TT in run 9) and every figure built on it, such as the IR
+derate of its own for the macro. The SRAM power (49.3 mW of the 87.0 mW
+workload total at TT in run 16) and every figure built on it, such as the IR
 drop in section 2.2, are estimates.
 
 6. Known limits of this release
 ===============================
 
-Sign-off passes on run 9. One target of the specification is missed, and
-it stands in ``signoff/pending`` with the figures of run 9.
+Sign-off passes on run 16. One target of the specification is missed, and
+it stands in ``signoff/pending`` with the figures of run 16.
 
-.. table:: Open items, run 9
+.. table:: Open items, run 16
 
    ===========================  ==========================================================
    Key                          Figure and cause
    ===========================  ==========================================================
-   ``power_partial_ratio``      Partial load (every data subcarrier at 4 bits) at 76.0%
-                                of full load against 65% (29.15 of 38.36 mW, routed
-                                netlist with SPEF, TT), the burst without pilots at
-                                72.7%, mixed loads of 1 to 4 bits at 72.8%. A budget of
-                                seven changes reaches at best 66.6%, because the
-                                rotator turns every data subcarrier in every input
-                                cycle at every load (``runs/power_partial.rst``)
+   ``power_partial_ratio``      Partial load (every data subcarrier at 4 bits) at 75.9%
+                                of full load against 65% (28.59 of 37.64 mW, routed
+                                netlist with SPEF, TT), mixed loads of 1 to 4 bits at
+                                72.7%, the burst without pilots at 72.7% on run 9's
+                                netlist. A budget of seven changes reaches at best
+                                66.6%, because the rotator turns every data subcarrier
+                                in every input cycle at every load
+                                (``runs/power_partial.rst``)
    ===========================  ==========================================================
 
-Setup at SS (+1.4 ps) and hold at FF (+4.5 ps) have little margin, so the
-chip should keep the port budgets of section 4 exactly.
+Hold at FF (+4.8 ps, on ``tbl_tdata[12]``) has little margin, so the chip
+should keep the port budgets of section 4 exactly. Setup at SS is +13.6
+ps after the setup ECO of 1.2, which swapped two launching and two
+capturing scan flops and two logic cells to SLVT.
 
-Release 1.2 was to lower the hold buffers, the register skew and the clock
-power of this layout on the same RTL, outline, pins and views interface.
-Its flow was built once (run 13) and missed setup, so it is not released,
-and every figure and view of this document is that of 1.0.1
-(``runs/clock_hold.rst``, section 15).
+Release 1.2 lowered the hold buffers (12,993 to 3,599) and the
+standard-cell area (11,199 to 10,514 um2) on the RTL, outline, pins and
+views interface of 1.0.1, and missed its targets for register skew, mean
+clock arrival and clock tree power, which stayed as in 1.0.1
+(``runs/clock_hold.rst``). The port interface of the views is unchanged:
+the same 353 ports on the same edges and layers, and the same keep-out.

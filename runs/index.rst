@@ -29,6 +29,8 @@ uncertainty, ideal clocks before the tree. Hold is before any hold repair.
    12    Tree, stopped                   406b3b3       n/a       n/a     n/a          n/a       n/a    n/a        ``clock_hold.rst``
    13    GDS, whole sign-off             406b3b3       -9.3      -21     +4.8 (FF)    0         0      10,514     ``clock_hold.rst``
    14    Global route, stopped           406b3b3       -3.31 **  -11     +19.5 (FF)   0         n/a    11,199 **  ``clock_hold.rst``
+   15    GDS, sign-off layout checks     406b3b3       +13.6     0       +4.8 (FF)    0         0      10,514     ``clock_hold.rst``
+   16    GDS, release run 1.2            406b3b3       +13.6     0       +4.8 (FF)    0         0      10,514     ``release_1_2.rst``
    ====  ==============================  ============  ========  ======  ===========  ========  =====  =========  ==========================
 
 \* Standard-cell area of the synthesized netlist, before scan swap, repair and
@@ -55,3 +57,14 @@ which also repaired setup to 10 ps, from a clean checkout at 8 threads.
 Run 14 took main at eb565c8, with the 1.2 steps off, through the tree and
 global route at 8 threads and rebuilt the databases of run 10 at both
 stages instance for instance.
+
+Run 15 took a copy of run 13's build and ran its density-fill stage with
+the setup ECO of ``flow/eco_setup.tcl``, which swapped six cells of the
+worst paths to their SLVT twins without new routing, then the final
+report, the GDS, the views and a sign-off without ``--record`` (``record``
+failed on the area, which moved from the recorded 11,199 um2, and the
+tree-order fault failed, because run 13's chain record predates the
+``order tree`` line that the scan check reads). Run 16, the release run of
+1.2, built every stage from a clean checkout of 3f07768 and repeated run
+15's final database.
+
