@@ -682,12 +682,15 @@ Every other check passed, among them drc, lvs, routing, ir, electrical,
 clocks, equiv, rtl, gatesim, bench and the project's 13 faults, which
 include the tree-order fault of the scan check.
 
-Run 13 therefore does not close, and 1.2 is not released. On main the 1.2
-steps stay behind ``FEQ_TREE_STITCH`` and off, and the setup margin is
-removed, since the one run that had it came to global route 10 ps worse.
-The setup miss needs the rotator lane 0 launch clock brought closer to
-its capture clock, the skew that section 14 could not remove in general,
-or an ECO of the routed database, neither of which was tried.
+Run 13 therefore did not close. Commit eb565c8 put the 1.2 steps behind
+``FEQ_TREE_STITCH``, off, and took the setup margin out, since the one run
+that had it came to global route 10 ps worse. The setup miss needed the
+rotator lane 0 launch clock brought closer to its capture clock, the skew
+that section 14 could not remove in general, or an ECO of the routed
+database. The ECO was then tried on run 13's database (section 16), and
+commit de38872 turned the 1.2 steps back on with run 13's settings, setup
+margin included, so that the ECO's input repeats run 13's; run 16
+released it (``release_1_2.rst``).
 
 16. Setup ECO on the routed database of run 13 (run 15)
 =======================================================
