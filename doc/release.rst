@@ -6,72 +6,72 @@
 Mitchell-FEQ release notes
 ==========================
 
-1. Release 1.2, not released
-============================
+1. Release 1.2
+==============
 
-Release 1.2 was to recover area and power on the frozen RTL (406b3b3)
-with the outline, pins, macros, keep-out and view interface of 1.0.1 kept:
-fewer hold buffers, less register skew and insertion, and a cheaper clock
-tree. Its flow restitches the scan chains along the clock tree after the
-clock fix, so that a chain takes the flops of one leaf together, and
-repairs hold to 15 ps with 16 ps of hold uncertainty on the SRAM clock
-pins, the margins measured on run 10 (``runs/clock_hold.rst``). Run 13
-built it from a clean checkout of 881c93e, which also repaired setup to
-10 ps at the tree and at global route.
+Release 1.2 recovers area and power on the frozen RTL (406b3b3) with the
+outline, pins, macros, keep-out and view interface of 1.0.1 kept. Its
+flow restitches the scan chains along the clock tree after the clock fix,
+so that a chain takes the flops of one leaf together, and repairs hold to
+15 ps with 16 ps of hold uncertainty on the SRAM clock pins, the margins
+measured on run 10, and setup to 10 ps at the tree and at global route
+(``runs/clock_hold.rst``). A setup ECO then swaps cells of the worst paths
+on the routed database to their SLVT twins of the same size and pins, so
+that no wire changes (``flow/eco_setup.tcl``, ``flow/eco_apply.tcl``).
+Run 16, its release run, built commit 3f07768 from a clean checkout
+(``runs/release_1_2.rst``). The previous release, 1.0.1, is commit
+6a32ff9, and it stays buildable from its own checkout.
 
 The targets of 1.2 are compared below with release 1.0.1 (run 10).
 
-.. table:: Targets of release 1.2, run 10 against run 13
+.. table:: Targets of release 1.2, run 10 against run 16
 
    ======================================  ===================  ===================  =====================
-   Figure                                  Run 10 (1.0.1)       Run 13               Target
+   Figure                                  Run 10 (1.0.1)       Run 16 (1.2)         Target
    ======================================  ===================  ===================  =====================
    Hold buffers                            12,993               3,599                at most 6,000, met
    Register skew at SS                     100.2 ps             102.7 ps             at most 60 ps, missed
    Mean register clock arrival at SS       338.0 ps             338.2 ps             below 338.0, missed
-   Clock tree, gates, split buffers        11.73 mW             11.722 mW              15% lower, missed
+   Clock tree, gates, split buffers        11.73 mW             11.722 mW            15% lower, missed
    Standard-cell area                      11,199 um2           10,514 um2           lower, met
-   Setup at SS, func                       +1.4 ps              -9.3 ps              no worse, missed
+   Setup at SS, func                       +1.4 ps              +13.6 ps             no worse, met
    Hold at FF, func and shift              +4.5 ps              +4.8 ps              no worse, met
+   Placed standard cells                   86,705               77,296
    ======================================  ===================  ===================  =====================
 
-The sign-off of run 13 failed on setup and on ``rebuilt`` and passed every
-other check, the project's faults included. Its verdict is given below.
+The aim of +10 ps setup is met and that of +10 ps hold is not. The skew
+is the spread between the 222 gate domains, set by the depth at which
+each gate hangs, and neither the restitch nor the ECO changes the tree.
+The verdicts of run 16 are given below.
 
 .. code-block:: text
 
-   SIGNOFF FAIL feq (not signed off): 28 passed; failed: slack, rebuilt; not applicable: frozen, antenna, levels, record
+   make signoff, signoff run --record:
+   SIGNOFF PASS feq: 30 passed; not applicable: frozen, antenna, levels, record
+
+   make signoff, own checks:
    OWN OPEN (power_partial_ratio pending)
 
-Standard-cell power of run 13 at TT, from the own power check on the
+Standard-cell power of run 16 at TT, from the own power check on the
 routed netlist with SPEF (SRAMs apart, whose figures are estimates), is
 given below against run 10.
 
-.. table:: Standard-cell power, run 10 against run 13, mW
+.. table:: Standard-cell power, run 10 against run 16, mW
 
    ============  ==================  ==================
-   Load          Run 10              Run 13
+   Load          Run 10 (1.0.1)      Run 16 (1.2)
    ============  ==================  ==================
-   Full          38.362              37.642
-   ``partial4``  29.153 (76.0%)      28.589 (75.9%)
-   Mixed         27.911 (72.8%)      27.349 (72.7%)
-   Idle          3.210 (8.4%)        3.216 (8.5%)
+   Full          38.362              37.643
+   ``partial4``  29.153 (76.0%)      28.590 (75.9%)
+   Mixed         27.911 (72.8%)      27.350 (72.7%)
+   Idle          3.210 (8.4%)        3.217 (8.5%)
    ============  ==================  ==================
 
-``make signoff`` took 3 hours 51 minutes at 8 threads. The
-partial-load row stays in ``signoff/pending`` with the figures of the
-signed-off release.
-
-The current release therefore stays 1.0.1, whose commit is 6a32ff9 and
-which stays buildable from its own checkout. On main the 1.2 steps are
-behind ``FEQ_TREE_STITCH`` and off, and the setup margin is gone. With the
-switch off, run 14 took run 10's placement through the tree and global
-route of main at 8 threads and rebuilt run 10's databases of both stages
-instance for instance (sorted dumps of 89,713 and 90,554 instances), with
-equal stage reports and an equal SDC, and the synthesized netlist is
-unchanged apart from its source attributes. No ``make signoff`` of main
-since 6a32ff9 has been run, so detailed routing, the views and the
-sign-off of this commit rest on that evidence.
+The partial-load row stays in ``signoff/pending`` with the figures of run
+16; release 1.2 is not counted as an attempt on it. ``make signoff`` took
+4 hours 6 minutes at 8 threads. Run 13 built the same flow without the ECO from a clean
+checkout of 881c93e and missed setup by 9.3 ps, and run 15 tried the ECOs
+on its routed database (``runs/clock_hold.rst``, sections 15 and 16).
 
 2. Release 1.0.1
 ================
@@ -180,16 +180,18 @@ views that run 9 rebuilt equal the committed ones byte for byte.
 =============
 
 One target of the specification is missed. It is listed below with the
-figures of run 9.
+figures of run 16. Three targets of release 1.2 are also missed (section
+1): register skew, mean clock arrival and clock tree power.
 
-.. table:: Open items of releases 1.0 and 1.0.1
+.. table:: Open items of release 1.2
 
    ==================================  ==============================  ==================================================
    Item                                Figure                          Cause
    ==================================  ==============================  ==================================================
-   Partial-load standard-cell power    76.0% of full load at 4 bits    About 14.5 mW of partial load does not follow the
-                                       a subcarrier, against 65%       load. Five attempts, the fifth a budget that reaches
-                                                                       at best 66.6% (``runs/power_partial.rst``)
+   Partial-load standard-cell power    75.9% of full load at 4 bits    About 14.5 mW of partial load does not follow the
+                                       a subcarrier, against 65%       load (run 9). Five attempts, the fifth a budget
+                                                                       that reaches at best 66.6%
+                                                                       (``runs/power_partial.rst``)
    ==================================  ==============================  ==================================================
 
 6. Rebuilding
@@ -204,8 +206,7 @@ README lists. ``build/`` may be a link to a cache folder.
    signoff run signoff/feq.toml --release
    make views-commit                     # only after a change of the layout
 
-``make signoff`` took 3 hours 10 minutes in run 9 on 8 threads, of which
-the flow took 2 hours 18 minutes and detailed routing 82 minutes at 27.5 GB
-of memory. The flow runs with a fixed thread count of 8, because its
+``make signoff`` took 4 hours 6 minutes in run 16 on 8 threads, of which the flow took
+2 hours 55 minutes and detailed routing 106 minutes at 26.4 GB of memory. The flow runs with a fixed thread count of 8, because its
 results repeat exactly only at a fixed count, and the committed views are
 compared with the rebuilt ones at every sign-off run.
