@@ -26,7 +26,16 @@ The three verdicts are given below. Every line of each check is in
 
 .. code-block:: text
 
-   @@
+   make signoff, signoff run --record:
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  faults       13 of 13 items passed, 469 s
+   SIGNOFF PASS feq: 30 passed; not applicable: frozen, antenna, levels, record
+
+   make signoff, own checks:
+   OWN OPEN (power_partial_ratio pending)
+
+   signoff run --release:
+   not ended at this commit
 
 2. Run 16 against runs 13 and 15
 ================================
@@ -113,7 +122,7 @@ them.
    Views                           4 min
    ``signoff run --record``        33 min
    Own checks                      34 min
-   ``signoff run --release``       @@
+   ``signoff run --release``       not ended at this commit
    ==============================  ==========  ================
 
 Detailed routing took 106 minutes against 85 to 95 in runs 10 and 13 with
