@@ -52,6 +52,9 @@ The verdicts of run 16 are given below.
    make signoff, own checks:
    OWN OPEN (power_partial_ratio pending)
 
+   signoff run --release:
+   SIGNOFF PASS feq: 31 passed; not applicable: frozen, antenna, levels
+
 Standard-cell power of run 16 at TT, from the own power check on the
 routed netlist with SPEF (SRAMs apart, whose figures are estimates), is
 given below against run 10.

@@ -35,7 +35,9 @@ The three verdicts are given below. Every line of each check is in
    OWN OPEN (power_partial_ratio pending)
 
    signoff run --release:
-   not ended at this commit
+   PASS  faults       15 of 15 items passed, 621 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS feq: 31 passed; not applicable: frozen, antenna, levels
 
 2. Run 16 against runs 13 and 15
 ================================
@@ -122,7 +124,7 @@ them.
    Views                           4 min
    ``signoff run --record``        33 min
    Own checks                      34 min
-   ``signoff run --release``       not ended at this commit
+   ``signoff run --release``       29 min
    ==============================  ==========  ================
 
 Detailed routing took 106 minutes against 85 to 95 in runs 10 and 13 with

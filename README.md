@@ -22,8 +22,9 @@ block is not complete.** Run 16 is its release run: `make signoff` from a
 clean checkout of 3f07768 into an empty build folder, then `signoff run
 signoff/feq.toml --release` on the same checkout. The sign-off inside
 `make signoff` gave `SIGNOFF PASS feq: 30 passed` (`rebuilt` 4 of 4,
-`faults` 13 of 13), and the release run had not ended at
-this commit (`runs/release_1_2.rst`). The own checks
+`faults` 13 of 13), and the release run gave `SIGNOFF PASS
+feq: 31 passed` (`faults` 15 of 15 with the two release-only faults,
+`record` 22 of 22). The own checks
 gave `OWN OPEN (power_partial_ratio pending)`, because the partial-load power target is missed (75.9% of
 full load at 4 bits a subcarrier against 65%, `runs/power_partial.rst`).
 The verdicts and their lines are in `runs/release_1_2.rst` and
@@ -92,7 +93,7 @@ timing.
 | RTL line and branch coverage | 90% | 98.1% lines, 97.5% branches | `signoff` coverage |
 | Mutants caught | 85%, 70% of control | 90%, 90% | `signoff` mutants |
 | Committed views against a rebuild | equal | 4 of 4 | `signoff` rebuilt |
-| Project faults planted by `signoff` | each caught | 13 of 13 | `signoff` faults |
+| Project faults planted by `signoff` | each caught | 13 of 13, 15 of 15 at the release run | `signoff` faults |
 
 ## Release 1.2
 
