@@ -177,8 +177,8 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
   16 on 8 threads, of which the flow took 2 hours 55 minutes, 26.4 GB in detailed
   routing),
   writes the
-  views, runs `signoff run signoff/feq.toml --record` (about 20 minutes),
-  then the own checks (about 30 minutes): cells (SLVT share,
+  views, runs `signoff run signoff/feq.toml --record` (33 minutes in run 16),
+  then the own checks (34 minutes): cells (SLVT share,
   gated flops, utilization, outline, keep-out), clocks (mean insertion and
   skew at each corner), scan shift and chain order, four-state reset, the
   placed floorplan,
@@ -288,7 +288,7 @@ figure and cause. Open at this commit:
   which the specification leaves without data.
 - The power figures use zero-delay activity, so glitch power is not
   counted, and the SRAM figures come from a typical-only view.
-- `signoff rtl` rests 133 of its 26,736 compare points on random cycles
+- `signoff rtl` rests 134 of its 26,736 compare points (run 16) on random cycles
   rather than a proof.
 - Hold at FF (+4.8 ps in run 16, on `tbl_tdata[12]`) has little margin,
   so a flow change that moves it needs a whole sign-off run. Setup at SS
