@@ -100,6 +100,20 @@ picture picture-final:
 	$(PYTHON_EXE) flow/picture.py $(PICTURE_WORK)/$(PICTURE_STAGE).dump \
 	  $(PICTURE_DIR)/$(FLOW_VARIANT)_$(PICTURE_NAME).png
 
+# Clock structure picture of the routed block (trunk and tree cells by
+# depth, gates, SRAMs and the keep-out)
+CLOCK_PICTURE_ODB  ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_PICTURE_OUT  ?= $(PICTURE_WORK)/clock_structure.png
+CLOCK_PICTURE_DUMP ?= $(PICTURE_WORK)/clock_structure.dump
+
+.PHONY: clock-picture
+
+clock-picture:
+	mkdir -p $(PICTURE_WORK) $(dir $(CLOCK_PICTURE_OUT))
+	openroad -python -threads $(PICTURE_THREADS) flow/clock_picture.py --odb $(CLOCK_PICTURE_ODB) \
+	  --dump $(CLOCK_PICTURE_DUMP)
+	$(PYTHON_EXE) flow/clock_picture_draw.py $(CLOCK_PICTURE_DUMP) $(CLOCK_PICTURE_OUT)
+
 # --------------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------------
@@ -335,11 +349,13 @@ OWN_CHAINS    ?= $(FLOW_WORK)/reports/asap7/feq/$(FLOW_VARIANT)/scan_chains.txt
 OWN_SPEF      ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.spef),$(FLOW_RESULTS)/6_final.spef,extract)
 OWN_THREADS   ?= 3
 OWN_CORNERS   := slow typical fast
+OWN_MODES     := func shift
 OWN_FAULT      = $(OWN_WORK)/fault
 
 OWN_OPENROAD = openroad -threads $(OWN_THREADS) -no_init -exit
 
-CLOCK_REPORT = FEQ_ODB=$(1) FEQ_PARASITICS=$(2) FEQ_WORK=$(3) FEQ_SDC=constraints/feq_func.sdc \
+# The clock report runs once for each mode, on that mode's constraints.
+CLOCK_REPORT = FEQ_ODB=$(1) FEQ_PARASITICS=$(2) FEQ_WORK=$(3) FEQ_MODE=$(4) FEQ_SDC=constraints/feq_$(4).sdc \
   $(OWN_OPENROAD) scripts/clock_report.tcl
 
 CELL_CHECK = FEQ_ODB=$(1) FEQ_FLOORPLAN_ODB=$(OWN_FLOORPLAN) FEQ_FLOW_CONFIG=$(2) \
@@ -362,9 +378,11 @@ check-clocks:
 	mkdir -p $(OWN_WORK)
 	rm -f $(OWN_WORK)/clocks.txt $(OWN_WORK)/clocks_*.txt
 	status=0; \
-	for corner in $(OWN_CORNERS); do \
-	  FEQ_CORNER=$$corner $(call CLOCK_REPORT,$(OWN_ODB),$(OWN_SPEF),$(OWN_WORK)) || status=1; \
-	  cat $(OWN_WORK)/clocks_$$corner.txt >> $(OWN_WORK)/clocks.txt || status=1; \
+	for mode in $(OWN_MODES); do \
+	  for corner in $(OWN_CORNERS); do \
+	    FEQ_CORNER=$$corner $(call CLOCK_REPORT,$(OWN_ODB),$(OWN_SPEF),$(OWN_WORK),$$mode) || status=1; \
+	    cat $(OWN_WORK)/clocks_$${mode}_$$corner.txt >> $(OWN_WORK)/clocks.txt || status=1; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -429,23 +447,34 @@ check-cells-fault:
 	  grep -q "utilization  *core .* not FEQ_CORE_WIDTH x FEQ_CORE_HEIGHT 150.000 x 120.000" $(OWN_FAULT)/cells.txt && \
 	  grep -q "utilization  *starting utilization .* is not 52% within 0.5 points" $(OWN_FAULT)/cells.txt
 
-# One register loses its clock, and one leaf gets 40 buffers in front.
+# One register loses its clock, and one leaf gets 40 buffers in front. The
+# shift constraints of releases 1.0 to 1.2, which hold scan_en at the port
+# and so close every clock gate, leave the gated registers unclocked.
+SHIFT_SDC_1_2 := tests/cases/feq_shift_1_2.sdc
+
 check-clocks-fault:
 	mkdir -p $(OWN_FAULT)
 	FEQ_ODB=$(OWN_ODB) FEQ_DAMAGED_ODB=$(OWN_FAULT)/clocks.odb \
 	  $(OWN_OPENROAD) tests/faults/damage_clocks.tcl
-	FEQ_CORNER=typical $(call CLOCK_REPORT,$(OWN_FAULT)/clocks.odb,$(OWN_SPEF),$(OWN_FAULT)) \
+	FEQ_CORNER=typical $(call CLOCK_REPORT,$(OWN_FAULT)/clocks.odb,$(OWN_SPEF),$(OWN_FAULT),func) \
 	  > $(OWN_FAULT)/clocks.txt; \
 	  status=$$?; cat $(OWN_FAULT)/clocks.txt; \
 	  test $$status -ne 0 && grep -q "is reached by 0 clocks" $(OWN_FAULT)/clocks.txt
 	FEQ_ODB=$(OWN_ODB) FEQ_DAMAGED_ODB=$(OWN_FAULT)/clock_tree.odb \
 	  $(OWN_OPENROAD) tests/faults/damage_clock_tree.tcl
-	FEQ_CORNER=typical $(call CLOCK_REPORT,$(OWN_FAULT)/clock_tree.odb,$(OWN_SPEF),$(OWN_FAULT)) \
+	FEQ_CORNER=typical $(call CLOCK_REPORT,$(OWN_FAULT)/clock_tree.odb,$(OWN_SPEF),$(OWN_FAULT),func) \
 	  > $(OWN_FAULT)/clock_tree.txt; \
 	  status=$$?; cat $(OWN_FAULT)/clock_tree.txt; \
 	  test $$status -ne 0 && \
-	  grep -q "clock_insertion  *typical/clk mean insertion delay .* ps is over 445 ps" $(OWN_FAULT)/clock_tree.txt && \
-	  grep -q "clock_skew  *typical/clk skew .* ps is over 178 ps" $(OWN_FAULT)/clock_tree.txt
+	  grep -q "clock_insertion  *func/typical/clk mean insertion delay .* ps is over 445 ps" $(OWN_FAULT)/clock_tree.txt && \
+	  grep -q "clock_skew  *func/typical/clk skew .* ps is over 178 ps" $(OWN_FAULT)/clock_tree.txt
+	mkdir -p $(OWN_FAULT)/shift_1_2
+	FEQ_CORNER=typical FEQ_ODB=$(OWN_ODB) FEQ_PARASITICS=$(OWN_SPEF) FEQ_WORK=$(OWN_FAULT)/shift_1_2 \
+	  FEQ_MODE=shift FEQ_SDC=$(SHIFT_SDC_1_2) $(OWN_OPENROAD) scripts/clock_report.tcl \
+	  > $(OWN_FAULT)/clock_shift.txt; \
+	  status=$$?; cat $(OWN_FAULT)/clock_shift.txt; \
+	  test $$status -ne 0 && \
+	  grep -q "clock_reach  *shift/typical: .* register clock pins have no clock arrival" $(OWN_FAULT)/clock_shift.txt
 
 check-placed-fault:
 	mkdir -p $(OWN_FAULT)
@@ -497,7 +526,7 @@ clock-census:
 OWN_SIGNOFF := cells clocks scan xprop placed power
 
 OWN_SUMMARY = $(PYTHON_EXE) scripts/own_summary.py --work $(1) --signoff $(1)/signoff.log \
-  --pending signoff/pending --corners "$(OWN_CORNERS)"
+  --pending signoff/pending --corners "$(OWN_CORNERS)" --modes "$(OWN_MODES)"
 
 .PHONY: signoff signoff-only own-summary own-summary-fault
 
@@ -537,5 +566,5 @@ own-summary-fault:
 	$(call OWN_SUMMARY,$(OWN_FAULT)/summary) > $(OWN_FAULT)/summary.txt; \
 	  status=$$?; cat $(OWN_FAULT)/summary.txt; \
 	  test $$status -ne 0 && grep -q "^OWN FAIL (cells: no output" $(OWN_FAULT)/summary.txt && \
-	  grep -q "clocks: no result for clock_insertion at slow" $(OWN_FAULT)/summary.txt && \
+	  grep -q "clocks: no result for clock_insertion at func/slow" $(OWN_FAULT)/summary.txt && \
 	  grep -q "signoff: no verdict line in" $(OWN_FAULT)/summary.txt

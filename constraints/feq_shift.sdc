@@ -29,8 +29,16 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Mode
 # --------------------------------------------------------------------
 
-# Shift mode holds the scan enable high.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the scan enable high at the scan flops' SE pins, not at
+# the scan_en port. Every clock gate's SE pin is on scan_en too, and with
+# the kit's Liberty, whose gate clock arcs carry a condition on ENA and SE,
+# OpenSTA passes no clock edge through a gate whose SE is held at 1. Held at
+# the port, the case analysis left every gated register (95.8% of the
+# flops) without a clock arrival in such a timer. Held at the flops, every
+# scan multiplexer still selects SI, the gates stay clocked, and scan_en
+# reaches the gates' SE pins as a timed input.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 # Test mode bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -94,8 +102,9 @@ set_input_delay  {*}$clk_outside -max 2000 $clk_scan_inputs
 set_input_delay  {*}$clk_outside -min 0    $clk_scan_inputs
 set_output_delay {*}$clk_outside -max 2000 $clk_scan_outputs
 set_output_delay {*}$clk_outside -min 0    $clk_scan_outputs
-# The scan enable and the test mode reach both domains, but they are timed
-# on clk alone. Their paths into pclk registers are crossings, bounded below.
+# The scan enable and the test mode reach both domains. Both are timed on
+# clk here, and the scan enable on pclk too, below, since it reaches the
+# clock gates of the APB registers.
 set_input_delay  {*}$clk_outside -max 2000 $test_inputs
 set_input_delay  {*}$clk_outside -min 0    $test_inputs
 
@@ -124,6 +133,21 @@ set_input_delay  {*}$pclk_outside -max 2000 $pclk_scan_inputs
 set_input_delay  {*}$pclk_outside -min 0    $pclk_scan_inputs
 set_output_delay {*}$pclk_outside -max 2000 $pclk_scan_outputs
 set_output_delay {*}$pclk_outside -min 0    $pclk_scan_outputs
+
+# The scan enable keeps its SE pins at the flops by case analysis, so it
+# times only the SE pins of the clock gates, which both clocks' gates have.
+# Its budget counts from the clock of the gate that it reaches, as for the
+# scan inputs: it is given against pclk as well as clk.
+set scan_enable [get_ports scan_en]
+set_input_delay  {*}$pclk_outside -max 2000 -add_delay $scan_enable
+set_input_delay  {*}$pclk_outside -min 0    -add_delay $scan_enable
+# The copy that one clock launches into the other clock's gates is a
+# crossing. It gets the bound of every crossing (889 ps) on top of the
+# 2000 ps that the scan enable takes outside, because the clock-to-clock
+# bound below would count the outside delay against 889 ps.
+set_max_delay 2889 -ignore_clock_latency -from [get_clocks clk]  -through $scan_enable -to [get_clocks pclk]
+# The same bound for the pclk copy into the clk gates.
+set_max_delay 2889 -ignore_clock_latency -from [get_clocks pclk] -through $scan_enable -to [get_clocks clk]
 
 # --------------------------------------------------------------------
 # Crossings and asynchronous resets

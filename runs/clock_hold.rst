@@ -604,7 +604,8 @@ reached 72.1 ps raised the mean by 3.4 ps. The step is not part of the
 flow, and its setup, hold and gate-enable timing were not measured. The
 database that it reads is not written by the committed flow, and the
 scripts were copied into the repository after the trial without being run
-again from there.
+again from there. They were taken out of the repository for release 1.2.1,
+because they are no stage of the flow, and commit 25c9ed4 still holds them.
 
 15. Run 13
 ==========

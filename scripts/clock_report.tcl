@@ -1,10 +1,16 @@
 # ====================================================================
-# clock_report.tcl   Clock insertion delay and skew at one corner
+# clock_report.tcl   Clock insertion delay and skew in one mode at one corner
 # ====================================================================
 
-# FEQ_ODB names the routed database and FEQ_CORNER the corner (slow,
-# typical or fast). FEQ_PARASITICS is a SPEF file, "extract" to extract
-# one into FEQ_WORK, or "placement" for an estimate on a placed database.
+# FEQ_ODB names the routed database, FEQ_MODE the mode (func or shift),
+# FEQ_SDC its constraints and FEQ_CORNER the corner (slow, typical or
+# fast). FEQ_PARASITICS is a SPEF file, "extract" to extract one into
+# FEQ_WORK, or "placement" for an estimate on a placed database.
+#
+# The kit's Liberty is read as shipped, so a clock gate whose SE or ENA is
+# held at 1 by case analysis passes no clock edge, as in any timer that
+# reads that Liberty. A register clock pin that no clock reaches in the
+# mode fails the report.
 
 # Clock tree budget of clk and pclk, in ps
 set insertion_limit 445.0
@@ -30,29 +36,37 @@ proc budget {key value limit scope text} {
 }
 
 proc finish {} {
-  global faults results corner
+  global faults results scope
   foreach line $results {
     puts $line
   }
   if {[llength $faults] > 0} {
-    puts "CLOCK REPORT FAIL ($corner)"
+    puts "CLOCK REPORT FAIL ($scope)"
     foreach item $faults {
       puts [format "  %-16s %s" {*}$item]
     }
     exit 1
   }
-  puts "CLOCK REPORT PASS ($corner)"
+  puts "CLOCK REPORT PASS ($scope)"
   exit 0
 }
 
 set corner [expr {[info exists ::env(FEQ_CORNER)] ? $::env(FEQ_CORNER) : ""}]
-foreach name {FEQ_ODB FEQ_CORNER FEQ_PARASITICS FEQ_WORK FEQ_SDC} {
+set mode   [expr {[info exists ::env(FEQ_MODE)] ? $::env(FEQ_MODE) : ""}]
+set scope  $mode/$corner
+foreach name {FEQ_ODB FEQ_MODE FEQ_CORNER FEQ_PARASITICS FEQ_WORK FEQ_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fault input "$name is not set"
   }
 }
 if {[llength $faults] == 0 && $corner ni {slow typical fast}} {
   fault input "corner '$corner' is not slow, typical or fast"
+}
+if {[llength $faults] == 0 && $mode ni {func shift}} {
+  fault input "mode '$mode' is not func or shift"
+}
+if {[llength $faults] == 0 && ![file exists $::env(FEQ_SDC)]} {
+  fault input "no SDC at $::env(FEQ_SDC)"
 }
 if {[llength $faults] == 0 && ![file exists $::env(FEQ_ODB)]} {
   fault input "no database at $::env(FEQ_ODB)"
@@ -128,26 +142,38 @@ switch -- $::env(FEQ_PARASITICS) {
 # --------------------------------------------------------------------
 
 # The arrival of a pin is the midpoint of its early and late rise, so it
-# carries no OCV derate.
+# carries no OCV derate. A pin that a clock reaches through the netlist but
+# that gets no arrival sits behind a gate that the mode's case analysis
+# closes; those are counted, and the first few are named.
 set arrivals [dict create]
 set slews [dict create]
-foreach pin [all_registers -clock_pins] {
+set register_pins [all_registers -clock_pins]
+set unclocked {}
+foreach pin $register_pins {
   set name [get_full_name $pin]
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
     fault clock_tree "$name is reached by [llength $clocks] clocks"
+    lappend unclocked $name
     continue
   }
   set clock [get_name [lindex $clocks 0]]
   set early [get_property $pin arrival_min_rise]
   set late  [get_property $pin arrival_max_rise]
   if {![string is double -strict $early] || ![string is double -strict $late] ||
-      abs($late) > 1e9} {
-    fault clock_tree "$name has no clock arrival"
+      abs($early) > 1e9 || abs($late) > 1e9} {
+    lappend unclocked $name
     continue
   }
   dict set arrivals $clock $name [expr {($early + $late) / 2.0}]
   dict set slews $clock $name [get_property $pin slew_max]
+}
+set missing [llength $unclocked]
+lappend results [format "result  %-16s %-10s %-10s %-5s %s" clock_reach $missing <=0 \
+  [expr {$missing > 0 ? "fail" : "pass"}] \
+  "$scope register clock pins without a clock arrival, of [llength $register_pins]"]
+if {$missing > 0} {
+  fault clock_reach "$scope: $missing of [llength $register_pins] register clock pins have no clock arrival, first [join [lrange $unclocked 0 2] {, }]"
 }
 
 foreach clock {clk pclk} {
@@ -241,35 +267,35 @@ if {[regexp {set_max_transition\s+(\S+)\s+-clock_path} $sdc_text -> limit]} {
 }
 
 set lines {}
-lappend lines [format "%-8s %-5s %-10s %6s %9s %9s %9s %9s %12s %9s" \
-  corner clock set pins min_ps mean_ps max_ps skew_ps from_mean_ps slew_ps]
+lappend lines [format "%-6s %-8s %-5s %-10s %6s %9s %9s %9s %9s %12s %9s" \
+  mode corner clock set pins min_ps mean_ps max_ps skew_ps from_mean_ps slew_ps]
 foreach clock [lsort [dict keys $arrivals]] {
   set all [dict get $arrivals $clock]
   set slew_values [dict values [dict get $slews $clock]]
   set worst_slew [tcl::mathfunc::max {*}$slew_values]
   lassign [spread [dict values $all]] count low mean high skew around
-  lappend lines [format "%-8s %-5s %-10s %6d %9.1f %9.1f %9.1f %9.1f %12.1f %9.1f" \
-    $corner $clock registers $count $low $mean $high $skew $around $worst_slew]
+  lappend lines [format "%-6s %-8s %-5s %-10s %6d %9.1f %9.1f %9.1f %9.1f %12.1f %9.1f" \
+    $mode $corner $clock registers $count $low $mean $high $skew $around $worst_slew]
 
   # Budget
-  budget clock_insertion $mean $insertion_limit $corner/$clock "mean insertion delay"
-  budget clock_skew $skew $skew_limit $corner/$clock "skew"
+  budget clock_insertion $mean $insertion_limit $scope/$clock "mean insertion delay"
+  budget clock_skew $skew $skew_limit $scope/$clock "skew"
 
   if {[dict exists $port_pins $clock]} {
     set values [lmap name [dict keys [dict get $port_pins $clock]] {dict get $all $name}]
     set port_slews [lmap name [dict keys [dict get $port_pins $clock]] {dict get $slews $clock $name}]
     lassign [spread $values] count low port_mean high skew around
-    lappend lines [format "%-8s %-5s %-10s %6d %9.1f %9.1f %9.1f %9.1f %12.1f %9.1f" \
-      $corner $clock port_regs $count $low $port_mean $high $skew \
+    lappend lines [format "%-6s %-8s %-5s %-10s %6d %9.1f %9.1f %9.1f %9.1f %12.1f %9.1f" \
+      $mode $corner $clock port_regs $count $low $port_mean $high $skew \
       [expr {max($high - $mean, $mean - $low)}] [tcl::mathfunc::max {*}$port_slews]]
   } else {
     fault clock_tree "clock $clock has no port registers"
   }
   if {$limit ne ""} {
-    budget clock_slew $worst_slew $limit $corner/$clock "clock pin slew"
+    budget clock_slew $worst_slew $limit $scope/$clock "clock pin slew"
   }
 }
-set report [open $::env(FEQ_WORK)/clocks_$corner.txt w]
+set report [open $::env(FEQ_WORK)/clocks_${mode}_$corner.txt w]
 puts $report [join $lines "\n"]
 close $report
 puts [join $lines "\n"]

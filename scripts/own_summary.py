@@ -144,15 +144,18 @@ def main():
     parser.add_argument("--signoff", required=True, help="log of signoff run")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--corners", default="slow typical fast")
+    parser.add_argument("--modes", default="func shift")
     args = parser.parse_args()
     work = Path(args.work)
     corners = args.corners.split()
+    modes = args.modes.split()
 
     checks = {
         "cells": lambda lines: tagged(lines, re.compile(r"^CELL CHECK (PASS|FAIL)$"), [""],
                                       ["slvt_share", "gated_flops", "utilization", "keepout"]),
-        "clocks": lambda lines: tagged(lines, re.compile(r"^CLOCK REPORT (PASS|FAIL) \(\w+\)$"), corners,
-                                       ["clock_insertion", "clock_skew"]),
+        "clocks": lambda lines: tagged(lines, re.compile(r"^CLOCK REPORT (PASS|FAIL) \((\w+/\w+)\)$"),
+                                       [f"{mode}/{corner}" for mode in modes for corner in corners],
+                                       ["clock_reach", "clock_insertion", "clock_skew"]),
         "scan": scan,
         "xprop": xprop,
         "placed": lambda lines: tagged(lines, re.compile(r"^FLOORPLAN CHECK (PASS|FAIL)$"), [""],

@@ -198,6 +198,17 @@ command = "make check-clocks OWN_CORNERS=typical"
 says    = "ps is over 445 ps"
 needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/flow/results/asap7/feq/base/6_final.spef"]
 
+# The shift constraints of releases 1.0 to 1.2 held scan_en at 1 at the
+# port, which closes every clock gate in a timer that reads the kit's
+# Liberty: the clock report of shift mode must find the gated registers
+# without a clock arrival.
+[[fault]]
+name    = "shift_case_1_2"
+build   = "cp tests/cases/feq_shift_1_2.sdc constraints/feq_shift.sdc"
+command = "make check-clocks OWN_CORNERS=typical OWN_MODES=shift"
+says    = "register clock pins have no clock arrival"
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/flow/results/asap7/feq/base/6_final.spef"]
+
 # The view check is called without make views, which would build the
 # views again where a flow script is newer than them.
 [[fault]]
