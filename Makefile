@@ -519,6 +519,32 @@ clock-census:
 	FEQ_ODB=$(OWN_ODB) FEQ_CORNER=slow FEQ_PARASITICS=$(OWN_SPEF) FEQ_WORK=$(CENSUS_WORK)/clock \
 	  FEQ_SDC=constraints/feq_func.sdc openroad -no_init -exit -threads 1 scripts/clock_census.tcl
 
+# Tree-stage trial on the saved placement (runs/clock_structure.rst). Steps
+# are named by FEQ_TREE_STEP and FEQ_TRUNK_STEP on the command line.
+CTS_TRIAL_ARGS  ?= -sink_clustering_enable -repair_clock_nets -distance_between_buffers 40 \
+  -buf_list "$(CTS_BUF_LIST_TRIAL)"
+CTS_BUF_LIST_TRIAL := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_TRIAL_EXTRA ?=
+
+.PHONY: cts-trial
+
+cts-trial:
+	FEQ_PLACE_ODB=$(FLOW_RESULTS)/3_place.odb FEQ_PLACE_SDC=$(FLOW_RESULTS)/3_place.sdc \
+	  FEQ_CTS_ARGS='$(CTS_TRIAL_ARGS) $(CTS_TRIAL_EXTRA)' openroad -no_init -threads 1 -exit scripts/cts_trial.tcl
+
+# Clock structure by depth, gate and sink (runs/clock_structure.rst)
+STRUCTURE_ODB  ?= $(OWN_ODB)
+STRUCTURE_SPEF ?= $(OWN_SPEF)
+STRUCTURE_SDC  ?= constraints/feq_func.sdc
+STRUCTURE_WORK ?= $(CURDIR)/build/own/structure
+
+.PHONY: clock-structure
+
+clock-structure:
+	mkdir -p $(STRUCTURE_WORK)
+	FEQ_ODB=$(STRUCTURE_ODB) FEQ_PARASITICS=$(STRUCTURE_SPEF) FEQ_SDC=$(STRUCTURE_SDC) \
+	  FEQ_WORK=$(STRUCTURE_WORK) openroad -threads 4 -no_init -exit scripts/clock_structure.tcl
+
 # --------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------

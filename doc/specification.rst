@@ -476,6 +476,10 @@ datapath running with its configuration.
 Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds
 both at 1 and runs both clocks at 10 ns. Scan is full, with eight chains on
 ``clk`` and one on ``pclk``, none ending on a synchronizer's first stage.
+The shift constraints hold ``scan_en`` at the SE pins of the scan flops and
+not at the port, because a clock gate whose SE pin is held at 1 passes no
+clock edge in a timer that reads the kit's Liberty. The gates' SE pins then
+see ``scan_en`` as an input with the scan budget against both clocks.
 
 Clock gating has two levels. Unit gates stop the equalizer lanes, the
 estimator, the rotator and demapper lanes and the packer when burst control
@@ -501,6 +505,101 @@ absorb.
    Port registers around the mean arrival       44.45 ps (5% of 889 ps)
    Clock pin slew at TT                         60 ps
    ===========================================  ==============================
+
+The tree of releases 1.0 to 1.2.1 is the tree builder's. It attaches the
+222 gate domains at depths 7 to 11 and balances them with ``delaybuf``
+chains, so its skew (102.7 ps at SS) is the spread between domain means,
+and every level below the gates is a BUFx16f with seven to ten registers.
+The structure below is planned for the next layout. Its figures are derived
+from the cell and wire delays measured on the routed tree of release 1.2
+at SS with 5% derates, and none is a measurement of the structure itself.
+
+.. table:: Delays at SS from which the planned structure is derived
+
+   ================================================  ========  ==============================================
+   Stage                                             Delay     Source
+   ================================================  ========  ==============================================
+   Port driver (BUFx4 of the SDC) into 46 um of M7   20 ps     34.4 ps for the 93 um port net of release 1.2
+   BUFx16f driving 40 to 50 um of M6 or M7           20 ps     19.5 to 25.6 ps per trunk level
+   ICGx4 driving its local tree                      30 ps     42.0 ps with the subtree root wire
+   Leaf level below a gate, BUFx6f, 8 to 12 flops    19 ps     18 to 20 ps per level below the gates
+   Wire of 48 um on M6 (11.9 ohm/um, 0.176 fF/um)    4 ps      Elmore, with a BUFx16f input at its end
+   ================================================  ========  ==============================================
+
+The root buffer sits in the channel between S1 and S2, 46 um north of the
+``clk`` pin (x 116.9 um on the south edge), and drives a spine on M7 to the
+centre of the logic band at (99, 79) um. From there an H-tree of four
+levels on M6 and M7 (arms of 48, 40, 24 and 20 um) ends in 16 taps on a
+grid of 48 by 40 um. Every level is a BUFx16f of LVT, as every tree cell of
+release 1.2, whose stage delays the table above gives. The trunk stays on M5 to M7,
+outside the keep-out, whose corner it never reaches. Every tap drives, over
+at most 24 um, the sinks of its region at one depth:
+
+- a clone of each unit gate and rotator gate whose registers lie in the
+  region, with that unit's register gates beside it,
+- every other register gate of the region behind one BUFx16f delay stage,
+- the ungated registers of the region behind the same delay stage and one
+  buffer in place of a gate, and
+- the SRAM clock buffers, one BUFx16f for each macro, at the tap nearest
+  its clock pin and behind the same stages as an ungated leaf.
+
+Below each gate the tree builder places only the local tree, with BUFx6f
+leaves and no dummy loads, and a gate whose local tree has one level gets a
+second buffer so that every local tree has two. The insertion at SS then
+follows as in the next table.
+
+.. table:: Planned insertion of clk at SS
+
+   ======================================  =======  ==========================================
+   Point                                   Arrival  Stages from the point before
+   ======================================  =======  ==========================================
+   Root buffer input                       20 ps    port driver and 46 um of M7
+   Centre of the H-tree                    40 ps    root buffer and spine
+   Tap                                     120 ps   four H-tree levels
+   Tap output                              140 ps   tap buffer and its region net
+   Register of a unit's register gate      238 ps   unit clone, register gate, two leaf levels
+   Register of any other register gate     228 ps   delay stage, register gate, two leaf levels
+   Ungated register and SRAM clock pin     228 ps   delay stage, buffer, two leaf levels
+   ======================================  =======  ==========================================
+
+The mean register arrival comes to about 235 ps at SS, against 338.2 ps in
+release 1.2 and the next release's target of 300 ps, which lies inside the
+budget above, as does its skew target of 60 ps. The skew adds the 10 ps between the
+two gate levels, up to 10 ps between taps (wire of the H-tree ends and
+region nets of up to 24 um), 20 ps of spread in the local trees and 10 ps
+of local wire, about 50 ps against the target of 60 ps. The port registers
+lie within 30 ps of the mean at SS, and the same stages scale together at
+TT and FF, so they stay within 44.45 ps at every corner. With 5% derates
+the unshared part of a register pair (about 195 ps below the centre) costs
+20 ps of setup and hold margin, against 30 ps for the 300 ps unshared in
+release 1.2.
+
+Leaf buffers of BUFx6f in place of BUFx16f took the builder's tree from
+11.4 to 8.6 mW in its clock group at SS with the default activity (a tree
+step on the placement of release 1.2), while the mean fell by 2.5 ps. The
+dummy loads, 685 cells and 1,528 fF, draw about 0.9 mW. Both changes
+together with a trunk of 47 BUFx16f in place of 209 trunk cells bring the
+clock power at full load below 9.96 mW, 15% under the 11.722 mW of release
+1.2, if the workload figure falls in the same proportion as the default
+activity figure. The clock pin slew stays under 25 ps at SS, because no
+BUFx6f leaf drives more than 12 flops and 15 um of wire and no H-tree arm
+is longer than 48 um.
+
+Scan chains are stitched along the leaves of the new tree as in release
+1.2. Shift runs at 10 ns, so the tree adds no shift risk beyond hold
+between chain neighbours on different leaves, which the restitch keeps
+rare. The two critical macro-to-datapath paths (the symbol buffer read into
+the rotator and the table read into the equalizer) launch at the SRAM clock
+pin, which the plan puts at the same depth as the ungated leaves, so their
+capture registers lie within the skew above.
+
+A first trunk of this kind, built ahead of the tree builder on the
+placement of release 1.2 and judged at the tree stage with a placement
+estimate, gave 118.6 to 254.2 ps of skew and a mean of 362 to 415 ps. The
+builder's levels on the tap nets and below large gates, and the unequal
+loads of the taps, add the delay that the derivation leaves out. The
+figures above hold only with taps of equal load, a balancing pass on
+measured latency and local trees of two levels.
 
 7. Floorplan
 ============

@@ -2,9 +2,9 @@
 .. clock_hold.rst   Hold cells and clock tree, run 10 and release 1.2
 .. ====================================================================
 
-=============================================
+==============================================
 Hold cells and clock tree, run 10 and flow 1.2
-=============================================
+==============================================
 
 Run 10 is the release run of 1.0.1, and its layout repeats runs 8 and 9.
 Hold repair at the tree and at global route added 12,993 cells to it, more
@@ -346,7 +346,13 @@ a ``clkload`` cell on the leaf (5,980 registers) or a port clock buffer of
 ====================
 
 The clock-tree cells of ``6_final.odb`` of run 10 are counted below by
-name, and the ICGs by size. The pin capacitance on the register tree is
+name, and the ICGs by size. The census matched the whole instance name, so
+it missed tree cells that the builder placed inside the hierarchy: on run
+16 it found 54 ``delaybuf`` cells on ``clk`` where 97 stand, 30 of them below
+gates (``runs/clock_structure.rst`` section 2). ``scripts/clock_census.tcl``
+now matches a kind at the start of the name or after a slash, and on run
+16 it counts 99 ``delaybuf`` cells (97 on ``clk``, 2 on ``pclk``) and 1,239
+``clkbuf`` cells. Run 10 was not counted again. The pin capacitance on the register tree is
 taken from the SS Liberty.
 
 .. table:: Clock-tree cells of run 10, ``6_final.odb``
@@ -433,8 +439,10 @@ the 5% derate on the part that they do not share, which costs the
 other-leaf pairs 13 ps of zero-skew slack at FF (section 5). Shortening
 the trunk by the ``delaybuf`` chains would cut the mean insertion by
 roughly 60 to 120 ps on the gated paths (an estimate from the two traces)
-and the derate loss in proportion. The 56 ``delaybuf`` cells run ungated,
-so their power is part of the 2.154 mW trunk of run 9. Setup is not
+and the derate loss in proportion. The 56 ``delaybuf`` cells that the
+census found run ungated, so their power is part of the 2.154 mW trunk of
+run 9. On run 16, 30 more ``delaybuf`` cells stand below gates, which the
+census of that time did not find (section 10). Setup is not
 affected on paths inside one domain.
 
 11.4 Hold margin from routing and the FF corner
@@ -502,19 +510,19 @@ BUFx16f unless the row says otherwise.
 
 .. table:: Tree builder settings on the placement of run 10, SS, placement estimate
 
-   ======================================  =================  ========  =========  =========  ===========
-   Setting                                 Tree buffers       delaybuf  Mean (ps)  Skew (ps)  Clock (mW)
-   ======================================  =================  ========  =========  =========  ===========
-   Flow of 1.0.1                           1,239 BUFx16f      56        374.7      102.4      11.4
-   No repeater distance                    1,243 BUFx16f      57        373.3      102.1      11.4
-   Clusters of 30, 60 um                   1,195 BUFx16f      57        377.0      102.4      10.8
-   No dummy loads                          1,239 BUFx16f      59        374.5      99.0       10.5
-   BUFx8 for the clusters                  1,117 x16f, 202 x8 62        386.8      94.0       11.2
-   Root BUFx12, list BUFx8 and BUFx12      1,117 x12, 202 x8  47        400.2      115.7      9.36
-   The same without dummy loads            1,117 x12, 202 x8  48        399.1      123.0      8.36
-   Root BUFx8, list BUFx6f and BUFx8       1,319 BUFx8        48        414.7      137.1      7.91
-   No insertion delay                      1,211 BUFx16f      none      348.1      219.6      10.5
-   ======================================  =================  ========  =========  =========  ===========
+   ======================================  ==================  ========  =========  =========  ===========
+   Setting                                 Tree buffers        delaybuf  Mean (ps)  Skew (ps)  Clock (mW)
+   ======================================  ==================  ========  =========  =========  ===========
+   Flow of 1.0.1                           1,239 BUFx16f       56        374.7      102.4      11.4
+   No repeater distance                    1,243 BUFx16f       57        373.3      102.1      11.4
+   Clusters of 30, 60 um                   1,195 BUFx16f       57        377.0      102.4      10.8
+   No dummy loads                          1,239 BUFx16f       59        374.5      99.0       10.5
+   BUFx8 for the clusters                  1,117 x16f, 202 x8  62        386.8      94.0       11.2
+   Root BUFx12, list BUFx8 and BUFx12      1,117 x12, 202 x8   47        400.2      115.7      9.36
+   The same without dummy loads            1,117 x12, 202 x8   48        399.1      123.0      8.36
+   Root BUFx8, list BUFx6f and BUFx8       1,319 BUFx8         48        414.7      137.1      7.91
+   No insertion delay                      1,211 BUFx16f       none      348.1      219.6      10.5
+   ======================================  ==================  ========  =========  =========  ===========
 
 The builder uses its root buffer for every level of every subtree, which
 is why the tree holds over a thousand BUFx16f. A smaller root buffer cuts

@@ -246,7 +246,7 @@ foreach pin $registers {
   set leaf_net [$pin getNet]
   set clkloads 0
   foreach other [$leaf_net getITerms] {
-    if {[string match clkload* [[$other getInst] getName]]} {
+    if {[regexp {(^|/)clkload} [[$other getInst] getName]]} {
       incr clkloads
     }
   }
@@ -254,9 +254,9 @@ foreach pin $registers {
     depth [llength $path] gates [llength $gates] port $port trunk_wire $trunk_wire trunk_cell $trunk_cell \
     gate_delay $gate branch $branch leaf_cell $leaf_cell leaf_wire $leaf_wire \
     longest_wire $longest_wire leaf_loads [load_count $leaf_net] clkloads $clkloads \
-    split [llength [lsearch -all -glob $names clock_split_buffer*]] \
-    moved [llength [lsearch -all -glob $names port_clock_buffer*]] \
-    delay [llength [lsearch -all -glob $names delaybuf*]] path $path]
+    split [llength [lsearch -all -regexp $names {(^|/)clock_split_buffer}]] \
+    moved [llength [lsearch -all -regexp $names {(^|/)port_clock_buffer}]] \
+    delay [llength [lsearch -all -regexp $names {(^|/)delaybuf}]] path $path]
 }
 
 proc mean {values} {
@@ -419,8 +419,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
   set kind ""
+  # The builder places some tree cells inside the hierarchy.
   foreach prefix {clkbuf clkload clock_split_buffer sram_clock_buffer port_clock_buffer delaybuf} {
-    if {[string match $prefix* $name]} {
+    if {[regexp "(^|/)$prefix" $name]} {
       set kind $prefix
     }
   }
@@ -482,7 +483,7 @@ dict for {name net} $nets {
       fail "no capacitance for $key"
     }
     set kind other
-    if {[string match clkload* [$inst getName]]} {
+    if {[regexp {(^|/)clkload} [$inst getName]]} {
       set kind clkload
     } elseif {[string match ICG* $master]} {
       set kind "gate CLK"

@@ -41,7 +41,20 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*} {
   set_dont_use [get_lib_cells -quiet $pattern]
 }
 repair_clock_inverters
-clock_tree_synthesis {*}$::env(FEQ_CTS_ARGS)
+
+# FEQ_TRUNK_STEP names a script that builds a trunk ahead of the builder
+# and may add to ::cts_args (the nets to build, for one).
+set ::cts_args $::env(FEQ_CTS_ARGS)
+if {[info exists ::env(FEQ_TRUNK_STEP)] && $::env(FEQ_TRUNK_STEP) ne ""} {
+  source $::env(FEQ_TRUNK_STEP)
+}
+clock_tree_synthesis {*}$::cts_args
+
+# FEQ_TREE_STEP names a script that changes the built tree before it is
+# judged.
+if {[info exists ::env(FEQ_TREE_STEP)] && $::env(FEQ_TREE_STEP) ne ""} {
+  source $::env(FEQ_TREE_STEP)
+}
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
@@ -57,8 +70,30 @@ dict for {kind count} $kinds {
   puts [format "cells    %-36s %5d" $kind $count]
 }
 
-# Register arrivals of clk, midpoint of early and late rise
+# Register arrivals of clk, midpoint of early and late rise, also by the
+# number of gates above the register
+proc gates_above {term} {
+  set gates 0
+  for {set hops 0} {$hops < 64} {incr hops} {
+    set net [$term getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      return $gates
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      incr gates
+      set term [$inst findITerm CLK]
+    } else {
+      set term [$inst findITerm A]
+    }
+    if {$term eq "NULL"} {
+      return $gates
+    }
+  }
+  return $gates
+}
 set arrivals {}
+set by_gates [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -74,6 +109,7 @@ foreach inst [$block getInsts] {
     exit 1
   }
   lappend arrivals [expr {($early + $late) / 2.0}]
+  dict lappend by_gates [gates_above [$inst findITerm CLK]] [lindex $arrivals end]
 }
 if {[llength $arrivals] == 0} {
   puts "CTS TRIAL FAIL: no register of clk has an arrival"
@@ -88,6 +124,35 @@ foreach value $arrivals {
 puts [format "arrival  clk SS  registers %d  min %.1f  mean %.1f  max %.1f  skew %.1f ps" $count \
   [lindex $arrivals 0] [expr {$sum / $count}] [lindex $arrivals end] \
   [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+
+proc by_gates_lines {label by_gates count_name} {
+  foreach gates [lsort -integer [dict keys $by_gates]] {
+    set values [lsort -real [dict get $by_gates $gates]]
+    set total 0.0
+    foreach value $values {
+      set total [expr {$total + $value}]
+    }
+    puts [format "%s clk SS  gates above %d  %s %d  min %.1f  mean %.1f  max %.1f ps" $label $gates \
+      $count_name [llength $values] [lindex $values 0] [expr {$total / [llength $values]}] [lindex $values end]]
+  }
+}
+by_gates_lines "arrival " $by_gates registers
+
+# Gate clock pins of clk by the gates above them
+set by_gates [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/CLK]
+  if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  dict lappend by_gates [gates_above [$inst findITerm CLK]] [expr {($early + $late) / 2.0}]
+}
+by_gates_lines "gate CLK" $by_gates gates
 
 # Power of the clock group at SS with default activity
 report_power
