@@ -581,7 +581,10 @@ dummy loads, 685 cells and 1,528 fF, draw about 0.9 mW. Both changes
 together with a trunk of 47 BUFx16f in place of 209 trunk cells bring the
 clock power at full load below 9.96 mW, 15% under the 11.722 mW of release
 1.2, if the workload figure falls in the same proportion as the default
-activity figure. The clock pin slew stays under 25 ps at SS, because no
+activity figure. Taken into the flow of release 1.2 alone, the BUFx6f
+leaves added about 300 hold cells by global route and moved the port
+registers to 45.9 ps from the mean, so they need the port-register balance
+of the new trunk with them. The clock pin slew stays under 25 ps at SS, because no
 BUFx6f leaf drives more than 12 flops and 15 um of wire and no H-tree arm
 is longer than 48 um.
 

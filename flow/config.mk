@@ -116,6 +116,12 @@ export HOLD_SLACK_MARGIN         = 20
 export FEQ_SRAM_HOLD_UNCERTAINTY =
 export FEQ_SETUP_MARGIN          =
 endif
+# FEQ_LEAF_MASTER (empty: off) takes every tree buffer that drives only
+# registers below a gate (FEQ_LEAF_SCOPE = gated) or anywhere (all) to
+# that buffer after the tree is built (runs/clock_structure.rst).
+FEQ_LEAF_MASTER ?=
+FEQ_LEAF_SCOPE  ?= gated
+export FEQ_LEAF_MASTER FEQ_LEAF_SCOPE
 export FEQ_CLOCK_LEAF_SLEW    = 40
 export FEQ_PORT_SKEW_TARGET   = 25
 

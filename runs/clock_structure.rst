@@ -570,7 +570,46 @@ of two levels, none of which the prototype builds. The trunk therefore
 stays out of the flow, and the three clock targets of the next release
 remain open with these causes.
 
-10. Not run or checked
+10. Leaf buffers in the flow (run 19)
+=====================================
+
+The leaf sizing of section 9 was built into the flow behind a switch
+(``FEQ_LEAF_MASTER``, off by default), which takes the leaf buffers below
+the gates to the named master right after the tree, ahead of the clock fix,
+the restitch and repair. Run 19 ran the tree stage and global route of the
+1.2 flow with it from the placement of run 16 at 4 threads, once with
+BUFx6f and once with BUFx8, and stopped there. The flow's stage reports are
+compared below with those of run 16, at SS unless the row says otherwise.
+Hold cells are the instances named ``hold*``.
+
+.. table:: Leaf buffers in the flow, run 16 against run 19, flow stage reports
+
+   ============================  ==========  ==========  ==========  ==========  ==========  ==========
+   Figure                        Run 16      BUFx6f      BUFx8       Run 16      BUFx6f      BUFx8
+                                 tree        tree        tree        global      global      global
+                                                                     route       route       route
+   ============================  ==========  ==========  ==========  ==========  ==========  ==========
+   Register skew                 98.4 ps     93.0 ps     89.7 ps     105.3 ps    117.2 ps    94.5 ps
+   Mean register arrival         365.7 ps    367.3 ps    370.9 ps    377.9 ps    366.3 ps    383.2 ps
+   Port registers from the mean  33.2 ps     41.7 ps     41.6 ps     32.8 ps     45.9 ps     42.7 ps
+   Hold cells                    3,409       3,552       3,622       3,603       3,887       3,917
+   Standard cells                77,033      77,187      77,247      77,296      77,643      77,660
+   Standard-cell area (um2)      10,482.3    10,334.1    10,362.0    10,513.7    10,381.5    10,406.1
+   Setup                         +8.71 ps    +9.59 ps    +8.65 ps    -17.40 ps   -7.65 ps    -7.69 ps
+   Hold at FF                    +14.78 ps   +14.81 ps   +9.17 ps    +14.13 ps   +14.83 ps   +14.72 ps
+   ============================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Both leaf sizes cut the standard-cell area by 100 to 130 um2 and leave
+global route without overflow, but each adds about 300 hold cells by
+global route (8%), past the 3,599 of release 1.2, and moves the port
+registers to within 1.3 to 2.5 ps of their 44.45 ps limit at SS, over it
+with BUFx6f at global route. The cause of the added hold cells was not
+traced. The clock power at workload was not measured, because it needs the
+routed netlist. The switch therefore stays off, and the leaf sizing is a
+lead for the next structure only together with a balancing of the port
+registers and a hold census of the changed leaves.
+
+11. Not run or checked
 ======================
 
 Only SS and mode ``func`` were measured. Power uses the default activity,

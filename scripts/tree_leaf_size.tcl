@@ -3,8 +3,8 @@
 # ====================================================================
 
 # FEQ_LEAF_MASTER names the buffer for every tree buffer whose net drives
-# register clock pins and dummy loads alone. FEQ_LEAF_SCOPE is "gated" (below a clock gate
-# only) or "all".
+# register clock pins and dummy loads alone. FEQ_LEAF_SCOPE is "gated"
+# (below a clock gate only) or "all".
 
 set leaf_master [[ord::get_db] findMaster $::env(FEQ_LEAF_MASTER)]
 if {$leaf_master eq "NULL"} {
