@@ -9,11 +9,13 @@ Mitchell-FEQ integration notes
 ``feq`` is the Mitchell-FEQ equalizer and soft demapper, delivered as one
 flat ASAP7 hard macro. Its datapath runs on ``clk`` at 889 ps and its APB
 slave on ``pclk`` at 10 ns. Each figure below names its run. The hand-off
-views are those of release 1.2, which ``make views`` wrote from the
-routed database of run 15 and which run 16, the release run of 1.2 (frozen
-RTL 406b3b3, clean checkout of 3f07768), rebuilt; its sign-off passed
-(``runs/release_1_2.rst``). The clocks, scan chains, supply drop, LEF and
-open items are those of run 16. Outline, pins and macros are those of run
+views are those of releases 1.2 and 1.2.1, which ``make views`` wrote from
+the routed database of run 15 and which runs 16 and 17 rebuilt. Run 17 is
+the release run of 1.2.1 (frozen RTL 406b3b3, clean checkout of 2ddeb62),
+whose sign-off passed and whose layout equals run 16's
+(``runs/release_1_2_1.rst``). The clocks, scan chains, supply drop, LEF and
+open items are those of run 17, which repeats run 16's figures. Outline,
+pins and macros are those of run
 9, the release run of 1.0, and of run 6, whose macros and pins were placed
 by the same scripts: release 1.2 keeps its floorplan, pins and placement
 (run 13 repeated run 10's placement, which repeats run 9's). Section 6
@@ -38,7 +40,7 @@ R0. The outline and contents are given below.
                         offset in the LEF)
    Orientation          R0. The LEF has no ``SYMMETRY`` statement, and the pin
                         edges and the keep-out corner below hold for R0 only
-   Standard cells       77,296 placed (run 16), 8,589 of them scan flip-flops
+   Standard cells       77,296 placed (run 17), 8,589 of them scan flip-flops
    SRAM macros          Eight ``fakeram_256x64``, 16.72 x 42.00 um each
    Signal routing       M2 to M7
    Supply routing       M1 and M2 rails, straps on M5 to M9, pins on M9
@@ -128,18 +130,18 @@ those of releases 1.0.1 (run 9's database) and 1.0 beside it.
    ======================  ===========  ===========  ===========
    Layer                   1.2          1.0.1        1.0
    ======================  ===========  ===========  ===========
-   M1                      92.5%      92.5%        93.6%
-   M2                      94.2%      94.2%        95.2%
-   M3                      75.6%      75.4%        76.4%
-   M4                      66.3%      66.9%        68.0%
-   M5                      17.1%      17.6%        17.6%
-   M6                      27.9%      28.3%        28.3%
-   M7                      13.8%      13.8%        13.8%
-   M8                      20.7%      20.7%        20.7%
-   M9                      21.3%      21.3%        21.3%
-   LVTN, LVTP              17.5%      16.5%        16.5%
-   RVTN, RVTP              12.3%      13.8%        13.8%
-   SLVTN, SLVTP            7.5%       6.9%         6.9%
+   M1                      92.5%        92.5%        93.6%
+   M2                      94.2%        94.2%        95.2%
+   M3                      75.6%        75.4%        76.4%
+   M4                      66.3%        66.9%        68.0%
+   M5                      17.1%        17.6%        17.6%
+   M6                      27.9%        28.3%        28.3%
+   M7                      13.8%        13.8%        13.8%
+   M8                      20.7%        20.7%        20.7%
+   M9                      21.3%        21.3%        21.3%
+   LVTN, LVTP              17.5%        16.5%        16.5%
+   RVTN, RVTP              12.3%        13.8%        13.8%
+   SLVTN, SLVTP            7.5%         6.9%         6.9%
    ======================  ===========  ===========  ===========
 
 In the square, the LEF of release 1.0 had 26 obstruction rectangles on M1
@@ -238,16 +240,16 @@ pins of each net.
 
 Static IR drop must stay within 3% per rail, and the drops of the block's
 grid and the chip's grid add at the block's pins. The block's own worst
-drop in the sign-off of run 16 and the share left for the chip are given
+drop in the sign-off of run 17 and the share left for the chip are given
 below.
 
-.. table:: Static IR drop, run 16
+.. table:: Static IR drop, run 17
 
    =====  ========================  ======  ============================
    Rail   Block's own worst drop    Limit   Left for the chip grid
    =====  ========================  ======  ============================
-   VDD    1.57% (11.0 mV)         3%      1.43% (10.0 mV)
-   VSS    1.24% (8.7 mV)          3%      1.76% (12.3 mV)
+   VDD    1.57% (11.0 mV)           3%      1.43% (10.0 mV)
+   VSS    1.24% (8.7 mV)            3%      1.76% (12.3 mV)
    =====  ========================  ======  ============================
 
 The analysis ran at TT with a 0.70 V supply on the bench's workload
@@ -270,7 +272,7 @@ The clocks are given below with their periods in each mode.
 
    =====  ======  ======  =====  ===========  ==================  =====================
    Clock  func    shift   Duty   Uncertainty  Driver assumed      Mean register arrival
-                                 setup, hold                      SS, TT, FF (run 16)
+                                 setup, hold                      SS, TT, FF (run 17)
    =====  ======  ======  =====  ===========  ==================  =====================
    clk    889 ps  10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   338.2, 251.6, 204.8 ps
    pclk   10 ns   10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   148.7, 108.8, 87.3 ps
@@ -281,7 +283,8 @@ Every port register of ``clk`` (262 in func) lies within 34.2 ps of the
 mean arrival at SS, 29.6 ps at TT and 26.5 ps at FF, against the 44.45 ps
 that the port budgets allow, the farthest being
 ``u_front/u_estimator/start$_SDFF_PP0_``; those of ``pclk`` (67) lie
-within 2.8, 3.7 and 4.1 ps (``signoff`` clocks, run 16). The register skew
+within 2.8, 3.7 and 4.1 ps (``signoff`` clocks, run 17, the same in both
+modes). The register skew
 inside the block, 102.7 ps at SS, 78.3 ps at TT and 64.6 ps at FF for
 ``clk``, lies between internal registers and is timed inside the block.
 The duty cycle is that of the SDC's default waveform. The chip must keep
@@ -333,12 +336,37 @@ shown below.
                                                       in which ``rst_n`` falls
    =====  ===========  =============  ======  ======  =========================================
 
-``scan_en`` opens every clock gate. The scan chains of run 16 are listed
-below; their count, lengths, clocks and ports are those of every run
+``scan_en`` opens every clock gate. The shift constraints hold it at 1 on
+the SE pins of the scan flops and not at the port, because a gate whose SE
+pin is held at 1 passes no clock edge in a timer that reads the kit's
+Liberty as shipped. Held at the port, as in releases 1.0 to 1.2, such a
+timer (OpenSTA with the kit's files, as an integration run would use it)
+clocks only the 369 registers and SRAM clock pins behind no gate, 4.3% of
+8,597, and times nothing behind a gate in shift mode. The sign-off command
+reads its own copy of the kit's Liberty, in which the gates' clock arcs
+carry no condition, so its shift mode clocked every register in 1.0.1 and
+1.2 too (8,589 register clock pins in the timing tables of runs 10 and 16,
+the same as in func). What shift mode of 1.0 to 1.2 timed at no corner was
+the SE pins of the 225 clock gates, which the case analysis on the port made
+constant. Since 1.2.1 they are timed from ``scan_en`` against both clocks,
+and shift mode at sign-off times the endpoints below at every corner.
+
+.. table:: Endpoints timed at sign-off, release 1.2.1 (run 17)
+
+   =====  ==============  ==============  ==============================================
+   Mode   Setup           Hold            Register clock pins with a clock arrival
+   =====  ==============  ==============  ==============================================
+   func   18,091          18,027          8,589 (8,502 ``clk``, 87 ``pclk``)
+   shift  18,983          18,252          8,589 (8,502 ``clk``, 87 ``pclk``)
+   =====  ==============  ==============  ==============================================
+
+In shift mode the hold checks cover the SI pins of all 8,589 scan flops,
+8,468 D pins, 225 gate enables and 225 gate SE pins. The scan chains of run
+17 are listed below; their count, lengths, clocks and ports are those of every run
 since run 6. ASAP7 scan flip-flops have only an inverting output, so a
 chain of odd length inverts its data.
 
-.. table:: Scan chains, run 16
+.. table:: Scan chains, run 17
 
    ==============  =====  ======  =========
    Chains          Clock  Flops   Inverting
@@ -380,7 +408,9 @@ minimum. The delays of each interface are listed below.
    ``llr_*`` in and out                    clk    355, 0       355, 0       east
    APB ports and ``irq``                   pclk   5000, 0      5000, 0      south
    ``scan_in[7:0]``, ``scan_out[7:0]``     clk    178, 0       2000, 0      south
-   ``scan_en``, ``test_mode`` (inputs)     clk    178, 0       2000, 0      south
+   ``scan_en`` (input)                     clk    178, 0       2000, 0      south
+                                           pclk   none         2000, 0
+   ``test_mode`` (input)                   clk    178, 0       2000, 0      south
    ``scan_in[8]``, ``scan_out[8]``         pclk   2000, 0      2000, 0      south
    ======================================  =====  ===========  ===========  ===========
 
@@ -480,16 +510,16 @@ block models read that view at every corner. The SS and FF models therefore
 carry the SRAM arcs of the typical view, widened by the doubled derate
 above in place of slow and fast SRAM data. ``signoff/feq.toml`` sets no
 derate of its own for the macro. The SRAM power (49.3 mW of the 87.0 mW
-workload total at TT in run 16) and every figure built on it, such as the IR
+workload total at TT in run 17) and every figure built on it, such as the IR
 drop in section 2.2, are estimates.
 
 6. Known limits of this release
 ===============================
 
-Sign-off passes on run 16. One target of the specification is missed, and
-it stands in ``signoff/pending`` with the figures of run 16.
+Sign-off passes on run 17. One target of the specification is missed, and
+it stands in ``signoff/pending`` with the figures of run 17.
 
-.. table:: Open items, run 16
+.. table:: Open items, run 17
 
    ===========================  ==========================================================
    Key                          Figure and cause
@@ -513,5 +543,8 @@ Release 1.2 lowered the hold buffers (12,993 to 3,599) and the
 standard-cell area (11,199 to 10,514 um2) on the RTL, outline, pins and
 views interface of 1.0.1, and missed its targets for register skew, mean
 clock arrival and clock tree power, which stayed as in 1.0.1
-(``runs/clock_hold.rst``). The port interface of the views is unchanged:
+(``runs/clock_hold.rst``). Release 1.2.1 keeps that layout and changes the
+shift constraints alone (section 3), and the clock structure that the
+three missed targets need is not built yet (``runs/clock_structure.rst``).
+The port interface of the views is unchanged:
 the same 353 ports on the same edges and layers, and the same keep-out.

@@ -6,7 +6,69 @@
 Mitchell-FEQ release notes
 ==========================
 
-1. Release 1.2
+1. Release 1.2.1
+================
+
+Release 1.2.1 keeps the layout of release 1.2 and repairs the timing
+coverage of shift mode. The shift constraints held ``scan_en`` at 1 at its
+port, which closes every clock gate in a timer that reads the kit's
+Liberty as shipped, so such a timer clocked only the 369 ungated register
+and SRAM clock pins of 8,597 in shift mode. The sign-off command, which
+reads the gates' clock arcs without their conditions, clocked all 8,589
+register clock pins in shift mode in runs 10 and 16 as well, but no mode
+timed the SE pins of the 225 clock gates. ``constraints/feq_shift.sdc``
+now holds SE at 1 on the scan flops' pins, gives ``scan_en`` its budget
+against both clocks and bounds its cross-clock copies at 2889 ps, and the
+own clock report runs in both modes and fails on a register clock pin
+without an arrival (fault ``shift_case_1_2``). Run 17, its release run,
+built commit 2ddeb62 from a clean checkout and repeated run 16's layout
+(``runs/release_1_2_1.rst``). The previous release, 1.2, is commit
+3f07768, and it stays buildable from its own checkout.
+
+The targets set for the next release are compared below with release 1.2.
+
+.. table:: Targets of the next release, run 16 against run 17
+
+   ======================================  ===================  ===================  ==========================
+   Figure                                  Run 16 (1.2)         Run 17 (1.2.1)       Target
+   ======================================  ===================  ===================  ==========================
+   Registers clocked in shift mode         8,589 at sign-off,   8,589 at sign-off,   every register, met
+                                           369 of 8,597 pins    8,597 of 8,597
+                                           with kit Liberty     with kit Liberty
+   Register skew at SS                     102.7 ps             102.7 ps             at most 60 ps, missed
+   Mean register clock arrival at SS       338.2 ps             338.2 ps             at most 300 ps, missed
+   Clock tree and gates, full load         11.722 mW            11.722 mW            at most 9.96 mW, missed
+   Hold cells                              3,599                3,599                no more, met
+   Standard-cell area                      10,514 um2           10,514 um2           no more, met
+   Setup at SS, func                       +13.6 ps             +13.6 ps             no worse, met
+   Hold at FF, func and shift              +4.8 ps              +4.8 ps              no worse, met
+   Placed standard cells                   77,296               77,296
+   ======================================  ===================  ===================  ==========================
+
+The aims of +20 ps setup and +10 ps hold are not met. The clock structure
+that the three missed targets need was measured, planned, reviewed and
+tried at the tree stage and at global route, and none of it is built into
+the flow (``runs/clock_structure.rst``, specification section 6,
+``doc/design_review.rst`` section 4). The verdicts of run 17 are given
+below.
+
+.. code-block:: text
+
+   make signoff, signoff run --record:
+   SIGNOFF PASS feq: 30 passed; not applicable: frozen, antenna, levels, record
+
+   make signoff, own checks:
+   OWN OPEN (power_partial_ratio pending)
+
+   signoff run --release:
+   SIGNOFF PASS feq: 31 passed; not applicable: frozen, antenna, levels
+
+Standard-cell power of run 17 at TT equals that of run 16: full 37.643 mW,
+``partial4`` 28.590 mW (75.9%), mixed 27.350 mW (72.7%) and idle 3.217 mW
+(8.5%), the SRAMs apart. The partial-load row stays in ``signoff/pending``
+with these figures, and release 1.2.1 is not counted as an attempt on it.
+
+2. Release 1.2
 ==============
 
 Release 1.2 recovers area and power on the frozen RTL (406b3b3) with the
@@ -76,7 +138,7 @@ The partial-load row stays in ``signoff/pending`` with the figures of run
 checkout of 881c93e and missed setup by 9.3 ps, and run 15 tried the ECOs
 on its routed database (``runs/clock_hold.rst``, sections 15 and 16).
 
-2. Release 1.0.1
+3. Release 1.0.1
 ================
 
 Release 1.0.1 changes the hand-off views of release 1.0 and nothing else.
@@ -118,14 +180,14 @@ verdicts are given below.
    OWN OPEN (power_partial_ratio pending)
    SIGNOFF PASS feq: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Every figure of 1.0 in section 4 stands for 1.0.1. The commits after
-6a32ff9 add the 1.2 flow behind its switch (section 1), the project's own
+Every figure of 1.0 in section 5 stands for 1.0.1. The commits after
+6a32ff9 add the 1.2 flow behind its switch (section 2), the project's own
 faults, which the sign-off plants in copies of the build, the hold and
 clock census, documents, run records and power measurements. Release 1.0 stays buildable from its own checkout
 of 70a33a1, where a clean rebuild can fail ``rebuilt`` on the order of the
 ``scan_en`` groups alone.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is the frozen RTL of commit 406b3b3 implemented as one flat
@@ -136,7 +198,7 @@ clean checkout of commit 70a33a1, followed by ``signoff run
 signoff/feq.toml --release`` on the same checkout. The commits after
 70a33a1 change only documents and run records.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The repository holds everything that rebuilds the macro. The table lists
@@ -162,7 +224,7 @@ its parts.
    Run records                      ``runs/``
    ===============================  ==================================================
 
-4. Sign-off of release 1.0
+5. Sign-off of release 1.0
 ==========================
 
 The verdicts of run 9 are given below: the sign-off of ``make signoff``
@@ -179,14 +241,14 @@ figures in the README and in ``runs/signoff.csv``. Setup at SS is +1.4 ps
 and hold at FF +4.5 ps, both with 5% OCV on extracted parasitics. The
 views that run 9 rebuilt equal the committed ones byte for byte.
 
-5. Open items
+6. Open items
 =============
 
 One target of the specification is missed. It is listed below with the
-figures of run 16. Three targets of release 1.2 are also missed (section
-1): register skew, mean clock arrival and clock tree power.
+figures of run 17. Three clock targets set for the next release are also
+missed (section 1): register skew, mean clock arrival and clock tree power.
 
-.. table:: Open items of release 1.2
+.. table:: Open items of release 1.2.1
 
    ==================================  ==============================  ==================================================
    Item                                Figure                          Cause
@@ -197,7 +259,7 @@ figures of run 16. Three targets of release 1.2 are also missed (section
                                                                        (``runs/power_partial.rst``)
    ==================================  ==============================  ==================================================
 
-6. Rebuilding
+7. Rebuilding
 =============
 
 The macro rebuilds from a clean checkout with the installed tools that the
@@ -209,7 +271,8 @@ README lists. ``build/`` may be a link to a cache folder.
    signoff run signoff/feq.toml --release
    make views-commit                     # only after a change of the layout
 
-``make signoff`` took 4 hours 6 minutes in run 16 on 8 threads, of which the flow took
-2 hours 55 minutes and detailed routing 106 minutes at 26.4 GB of memory. The flow runs with a fixed thread count of 8, because its
+``make signoff`` took 3 hours 37 minutes in run 17 on 8 threads, of which
+the flow took 2 hours 35 minutes and detailed routing 91 minutes at 26.1 GB
+of memory. The flow runs with a fixed thread count of 8, because its
 results repeat exactly only at a fixed count, and the committed views are
 compared with the rebuilt ones at every sign-off run.

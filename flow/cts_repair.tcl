@@ -7,7 +7,7 @@ source $::env(FEQ_FLOW)/report.tcl
 set block [ord::get_db_block]
 
 # Leaf buffers sized to their load, when FEQ_LEAF_MASTER names one
-if {$::env(FEQ_LEAF_MASTER) ne ""} {
+if {[info exists ::env(FEQ_LEAF_MASTER)] && $::env(FEQ_LEAF_MASTER) ne ""} {
   source [file join $::env(FEQ_FLOW) .. scripts tree_leaf_size.tcl]
 }
 

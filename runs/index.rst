@@ -31,6 +31,9 @@ uncertainty, ideal clocks before the tree. Hold is before any hold repair.
    14    Global route, stopped           406b3b3       -3.31 **  -11     +19.5 (FF)   0         n/a    11,199 **  ``clock_hold.rst``
    15    GDS, sign-off layout checks     406b3b3       +13.6     0       +4.8 (FF)    0         0      10,514     ``clock_hold.rst``
    16    GDS, release run 1.2            406b3b3       +13.6     0       +4.8 (FF)    0         0      10,514     ``release_1_2.rst``
+   17    GDS, release run 1.2.1          406b3b3       +13.6     0       +4.8 (FF)    0         0      10,514     ``release_1_2_1.rst``
+   18    Tree, trials, stopped           406b3b3       n/a       n/a     n/a          n/a       n/a    n/a        ``clock_structure.rst``
+   19    Global route, stopped           406b3b3       -7.65 **  -48     +14.8 (FF)   0         n/a    10,382 **  ``clock_structure.rst``
    ====  ==============================  ============  ========  ======  ===========  ========  =====  =========  ==========================
 
 \* Standard-cell area of the synthesized netlist, before scan swap, repair and
@@ -68,3 +71,12 @@ tree-order fault failed, because run 13's chain record predates the
 1.2, built every stage from a clean checkout of 3f07768 and repeated run
 15's final database.
 
+Run 17, the release run of 1.2.1, built every stage from a clean checkout
+of 2ddeb62, whose flow is that of 1.2 and whose shift constraints clock
+every register in any timer, and repeated run 16's placement instance for
+instance. Run 18 is a set of tree-stage sessions of ``make cts-trial`` on
+the placement of run 16 at one thread each (builder settings, leaf buffer
+sizes and a prototype trunk), each stopped after the tree with a placement
+estimate. Run 19 took the placement of run 16 through the tree and global
+route at 4 threads twice, with the leaf buffers below the gates taken to
+BUFx6f and to BUFx8 (``FEQ_LEAF_MASTER``); its row gives the BUFx6f run.

@@ -9,13 +9,13 @@ feq,bench_workload_start_ns,608
 feq,cell_area_um2,10513.7
 feq,core_area_um2,29712.6
 feq,die_area_um2,31229.8
-feq,excepted_endpoints,1204
-feq,exceptions,16
+feq,excepted_endpoints,1879
+feq,exceptions,18
 feq,hold_slack_ns,0.004768
-feq,max_delays_ns,5.889
+feq,max_delays_ns,8.778
 feq,period_ns,0.889
 feq,power_mw,86.9608
 feq,setup_slack_ns,0.013597
 feq,synth_cells,72038
-feq,timed_endpoints,36116
+feq,timed_endpoints,36341
 feq,wire_length_um,355555

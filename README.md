@@ -10,27 +10,41 @@ slave at 100 MHz.
 
 ![Routed layout](runs/release_1_2_route.png)
 
-The picture is the routed layout of release 1.2, drawn by `make
-picture-final` from the database of run 16 (`runs/release_1_2.rst`):
-table macros T0 to T3 along the north edge, symbol buffer macros S0 to S3
-along the south edge, standard cells coloured by unit, the keep-out in the
-north-east corner and the pins on their edges. The supply mesh is left
-out. The layout of release 1.0.1 is drawn in `runs/release_route.png`.
+The picture is the routed layout of releases 1.2 and 1.2.1, drawn by `make
+picture-final` from the database of run 16 and again, byte for byte, from
+that of run 17 (`runs/release_1_2_1.rst`): table macros T0 to T3 along the
+north edge, symbol buffer macros S0 to S3 along the south edge, standard
+cells coloured by unit, the keep-out in the north-east corner and the pins
+on their edges. The supply mesh is left out. The layout of release 1.0.1
+is drawn in `runs/release_route.png`.
 
-**Status: release 1.2 (commit 3f07768) is the signed-off release, and the
-block is not complete.** Run 16 is its release run: `make signoff` from a
-clean checkout of 3f07768 into an empty build folder, then `signoff run
-signoff/feq.toml --release` on the same checkout. The sign-off inside
+![Clock structure](runs/release_1_2_1_clock.png)
+
+The clock structure of the same layout, drawn by `make clock-picture` from
+the routed database of run 17: the `clk` tree's wires and cells coloured by
+their depth from the port, the clock gates as triangles, the dummy loads,
+the `pclk` tree in magenta, the SRAMs and the keep-out.
+
+**Status: release 1.2.1 (commit 2ddeb62) is the signed-off release, and
+the block is not complete.** Run 17 is its release run: `make signoff`
+from a clean checkout of 2ddeb62 into an empty build folder, then `signoff
+run signoff/feq.toml --release` on the same checkout. The sign-off inside
 `make signoff` gave `SIGNOFF PASS feq: 30 passed` (`rebuilt` 4 of 4,
-`faults` 13 of 13), and the release run gave `SIGNOFF PASS
-feq: 31 passed` (`faults` 15 of 15 with the two release-only faults,
-`record` 22 of 22). The own checks
-gave `OWN OPEN (power_partial_ratio pending)`, because the partial-load power target is missed (75.9% of
-full load at 4 bits a subcarrier against 65%, `runs/power_partial.rst`).
-The verdicts and their lines are in `runs/release_1_2.rst` and
-`runs/release_1_2_signoff.txt`. The figures below come from run 16 unless
-a row says otherwise. The commits after 3f07768 add documents and run
-records only.
+`faults` 14 of 14), and the release run gave `SIGNOFF PASS feq: 31 passed` (`faults` 16 of 16 with
+the two release-only faults, `record` 22 of 22). The own
+checks gave `OWN OPEN (power_partial_ratio pending)`, because the
+partial-load power target is missed (75.9% of full load at 4 bits a
+subcarrier against 65%, `runs/power_partial.rst`). The verdicts and their
+lines are in `runs/release_1_2_1.rst` and `runs/release_1_2_1_signoff.txt`.
+The figures below come from run 17 unless a row says otherwise. The
+commits after 2ddeb62 add the clock structure work of section "Release
+1.2.1", which changes no default of the flow, documents and run records.
+
+Release 1.2.1 keeps the layout of release 1.2 and changes its shift-mode
+constraints, so that every register of `clk` and `pclk` is clocked in
+shift mode in any timer, also one that reads the kit's Liberty as shipped
+(section "Release 1.2.1"). Release 1.2 (commit 3f07768, run 16,
+`runs/release_1_2.rst`) stays buildable from its own checkout.
 
 Release 1.2 is area and power recovery on the frozen RTL, with the
 outline, pins, macros, keep-out and view interface of 1.0.1. Its flow
@@ -56,8 +70,8 @@ commit. The outline was fixed from the frozen scan netlist at 52% and
 
 ## Targets and results
 
-The figures come from run 16 (clean checkout of 3f07768), recorded in
-`runs/release_1_2.rst`, `runs/release_1_2_signoff.txt` and
+The figures come from run 17 (clean checkout of 2ddeb62), recorded in
+`runs/release_1_2_1.rst`, `runs/release_1_2_1_signoff.txt` and
 `runs/signoff.csv`. The power ratios come from `make check-power` in the
 same run. The block is flat, so its flat timing is the level's own
 timing.
@@ -68,12 +82,13 @@ timing.
 | Latency, last input to last LLR of a symbol | 600 cycles | 566 | bench `workload`, every symbol |
 | Idle input cycles between bursts | 4 | 0 | bench `workload` |
 | Setup at SS, 5% OCV, func | 0 ps | +13.6 ps | `signoff` slack |
-| Hold at FF, 5% OCV, func and shift | 0 ps | +4.8 ps | `signoff` slack |
-| Setup at SS, shift | 0 ps | +606.0 ps | `signoff` slack |
+| Hold at FF, 5% OCV, func and shift | 0 ps | +4.8 ps, every register clocked in both modes | `signoff` slack |
+| Setup at SS, shift | 0 ps | +130.1 ps (`scan_en` into a gate) | `signoff` slack |
+| Register clock pins with a clock arrival, func and shift | every one | 8,589 and 8,589 at sign-off, 8,597 and 8,597 with the kit's Liberty | `signoff` timing, `make check-clocks` |
 | Clock pin slew at TT | 60 ps | 34.2 ps | `signoff` clocks |
 | Port registers around the mean clock arrival | 44.45 ps (5%) | 34.2 ps at SS, 0 of 262 over | `signoff` clocks |
 | Data slew | 320 ps | no pin over at SS, TT or FF | `signoff` electrical |
-| Mean clock insertion, register skew at SS | 445 ps, 178 ps | 338.2 ps, 102.7 ps | `make check-clocks` |
+| Mean clock insertion, register skew at SS | 445 ps, 178 ps | 338.2 ps, 102.7 ps in both modes | `make check-clocks` |
 | DRC, LVS, router markers | clean | passed, 0 markers | `signoff` drc, lvs, routing |
 | Final netlist against the synthesized one and the RTL | equal | equiv and rtl passed | `signoff` equiv, rtl |
 | Bench on synthesized and final netlists | pass | 24 of 24 runs | `signoff` gatesim |
@@ -93,7 +108,57 @@ timing.
 | RTL line and branch coverage | 90% | 98.1% lines, 97.5% branches | `signoff` coverage |
 | Mutants caught | 85%, 70% of control | 90%, 90% | `signoff` mutants |
 | Committed views against a rebuild | equal | 4 of 4 | `signoff` rebuilt |
-| Project faults planted by `signoff` | each caught | 13 of 13, 15 of 15 at the release run | `signoff` faults |
+| Project faults planted by `signoff` | each caught | 14 of 14, 16 of 16 at the release run | `signoff` faults |
+
+## Release 1.2.1
+
+Release 1.2.1 is timing-coverage repair on the layout of 1.2. The shift
+constraints of 1.0 to 1.2 held `scan_en` at 1 at its port. Every clock
+gate's SE pin is on `scan_en`, and in OpenSTA with the kit's Liberty a gate
+whose SE is held at 1 passes no clock edge, so such a timer clocked only
+the 369 ungated register and SRAM clock pins of 8,597 in shift mode. The
+sign-off command reads a copy of the kit's Liberty without those arc
+conditions, and its timing tables of runs 10 and 16 show all 8,589
+register clock pins clocked in shift mode too, with the SI hold check of
+every scan flop. What no mode of 1.0 to 1.2 timed was the SE pins of the
+225 clock gates. `constraints/feq_shift.sdc` now holds SE at 1 on the scan
+flops' pins, gives `scan_en` its 2000 ps budget against both clocks, and
+bounds the copy that one clock launches into the other clock's gates at
+2889 ps, the outside delay and the 889 ps crossing bound. `make
+check-clocks` runs in both modes and fails on a register clock pin without
+an arrival, which the fault `shift_case_1_2` shows on the constraints of
+1.2. The endpoints and the worst paths of both modes are in
+`runs/release_1_2_1.rst` and in `doc/integration.rst`.
+
+The targets set for the next release are compared below with release 1.2.
+The layout is that of run 16, so only the shift-mode row moved.
+
+| Figure | Run 16 (1.2) | Run 17 (1.2.1) | Target of the next release |
+|---|---|---|---|
+| Registers clocked in shift mode at sign-off | 8,589 of 8,589 by `signoff`, 369 of 8,597 pins with the kit's Liberty | 8,589 of 8,589, and 8,597 of 8,597 | every register, met |
+| Register skew of `clk` at SS | 102.7 ps | 102.7 ps | at most 60 ps, **missed** |
+| Mean register clock arrival of `clk` at SS | 338.2 ps | 338.2 ps | at most 300 ps, **missed** |
+| Clock tree and gates, full load, TT | 11.722 mW | 11.722 mW | at most 9.96 mW, **missed** |
+| Hold cells | 3,599 | 3,599 | no more, met |
+| Standard-cell area | 10,514 um2 | 10,514 um2 | no more, met |
+| Setup at SS, func | +13.6 ps | +13.6 ps | no worse, met; aim of +20 ps missed |
+| Hold at FF, func and shift | +4.8 ps | +4.8 ps over every register | no worse, met; aim of +10 ps missed |
+
+The clock structure was measured on run 16 (`make clock-structure`,
+`runs/clock_structure.rst`), planned with derived figures in the
+specification's clock section, reviewed (`doc/design_review.rst` section
+4, 17 findings) and tried at the tree stage and at global route, and none
+of it is built into the flow. The skew is the spread between gate domains
+attached at depths 7 to 11, with 97 `delaybuf` cells balancing them, and
+no setting of the tree builder moves it (run 18). A prototype trunk to 16
+taps with cloned gates (`scripts/tree_trunk.tcl`) reached 118.6 ps at
+best, because its taps carry unequal loads and the builder deepens the
+trees below large gates. Leaf buffers of BUFx6f cut the clock group by 24%
+at the tree stage, but in the flow they added about 300 hold cells by
+global route and moved the port registers to 45.9 ps against 44.45 ps (run
+19), so the switch `FEQ_LEAF_MASTER` stays off. Power of run 17,
+full / `partial4` / mixed / idle: 37.643 / 28.590 (75.9%) / 27.350 (72.7%)
+/ 3.217 (8.5%) mW, the SRAMs apart.
 
 ## Release 1.2
 
@@ -173,15 +238,14 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
 
 ## Building and signing off
 
-- `make signoff` builds the layout from a clean checkout (4 hours 6 minutes in run
-  16 on 8 threads, of which the flow took 2 hours 55 minutes, 26.4 GB in detailed
-  routing),
-  writes the
-  views, runs `signoff run signoff/feq.toml --record` (33 minutes in run 16),
-  then the own checks (34 minutes): cells (SLVT share,
-  gated flops, utilization, outline, keep-out), clocks (mean insertion and
-  skew at each corner), scan shift and chain order, four-state reset, the
-  placed floorplan,
+- `make signoff` builds the layout from a clean checkout (3 hours 37
+  minutes in run 17 on 8 threads, of which the flow took 2 hours 35
+  minutes, 26.1 GB in detailed routing), writes the views, runs `signoff
+  run signoff/feq.toml --record` (24 minutes in run 17), then the own checks
+  (34 minutes): cells (SLVT share, gated flops, utilization, outline,
+  keep-out), clocks (every register clock pin reached, mean insertion and
+  skew in both modes at each corner), scan shift and chain order,
+  four-state reset, the placed floorplan,
   and standard-cell power of the routed netlist (`make check-power`). It
   ends with `OWN PASS`, `OWN OPEN` or `OWN FAIL` against `signoff/pending`.
   `make own-faults` shows each own check failing on a damaged input.
@@ -194,8 +258,8 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
   on a database with a wire in the keep-out. `make views-commit` copies the
   LEF, both Liberty models and the SDC into `views/`, and every sign-off
   run compares the committed files with a rebuild. The committed views of
-  1.2 were written from run 15's routed database, and run 16 rebuilt them
-  (`signoff` rebuilt, 4 of 4).
+  1.2 were written from run 15's routed database, and runs 16 and 17
+  rebuilt them (`signoff` rebuilt, 4 of 4), so they serve 1.2.1 too.
 - `make power-budget` splits the power of the last `make check-power`
   run by cell, unit, clock branch and gate, with the enable duty of every
   clock gate, and `make power-nopilot` measures the burst without pilots
@@ -205,7 +269,11 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
   stage that added them and by the endpoint class that they protect, and
   with `HOLD_STEPS` also by the corner that needs them. `make
   clock-census` splits the clock insertion at SS into port, trunk, gate,
-  branch and leaf, and gives the skew by gate domain.
+  branch and leaf, and gives the skew by gate domain. `make
+  clock-structure` gives the tree by depth, gate and sink, `make
+  clock-picture` draws it, and `make cts-trial` builds a tree on the saved
+  placement with other builder settings, a leaf sizing step or a prototype
+  trunk and judges it with a placement estimate (`runs/clock_structure.rst`).
 - `signoff run` plants the project's own faults of `signoff/feq.toml`:
   two RTL patches that the bench must catch and a damaged build for each
   own check that `make signoff` runs. The power and summary faults read
@@ -218,6 +286,9 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
   `6_0_eco_swaps.txt` among the flow's reports and are made on the routed
   database in a session of their own (`flow/eco_apply.tcl`), so that no
   wire changes.
+- `FEQ_LEAF_MASTER=BUFx6f_ASAP7_75t_L` takes the leaf buffers below the
+  gates to that master after the tree (run 19). It is off by default, and
+  its layout does not match the committed views.
 - `FEQ_TREE_STITCH=0` builds the flow of 1.0.1: chains along placement,
   hold to 20 ps, no setup margin and no ECO. Its layout does not match
   the committed views of 1.2.
@@ -228,16 +299,20 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
 Each miss of the signed-off release stands in `signoff/pending` with its
 figure and cause. Open at this commit:
 
-- Three targets of release 1.2 are missed: the register skew (102.7 ps
-  against 60 ps), the mean clock arrival (338.2 ps against below 338.0 ps)
-  and the clock tree power (11.722 mW against 15% below 11.73 mW). The
-  skew is the spread between the 222 gate domains, set by the depth at
-  which each gate hangs. A balancing step stopped at 86.8 ps and was not
-  built into the flow, and smaller tree buffers trade clock power against
-  insertion and skew (`runs/clock_hold.rst`, sections 8 to 15). Hold at
-  FF (+4.8 ps) stays under the aim of +10 ps.
+- Three clock targets set for the next release are missed: the register
+  skew (102.7 ps against 60 ps), the mean clock arrival (338.2 ps against
+  300 ps) and the clock tree power (11.722 mW against 9.96 mW). The skew
+  is the spread between the 222 gate domains, set by the depth at which
+  each gate hangs. No tree builder setting moves it, a prototype trunk
+  reached 118.6 ps at best, and the leaf sizing that saves clock power
+  adds hold cells and breaks the port-register limit in the flow
+  (`runs/clock_structure.rst` sections 8 to 10, `runs/clock_hold.rst`
+  sections 8 to 15). The planned structure has 17 review findings, 13 of
+  them open (`doc/design_review.rst` section 4). Hold at FF (+4.8 ps)
+  stays under the aim of +10 ps, and setup at SS (+13.6 ps) under the aim
+  of +20 ps.
 
-- Partial-load power: 75.9% (28.59 of 37.64 mW, run 16) of full load with
+- Partial-load power: 75.9% (28.59 of 37.64 mW, run 17) of full load with
   every data subcarrier at 4 bits, against 65%, and 72.7% at mixed loads
   (76.0% and 72.8% in run 10). The burst without pilots drew 72.7% on run
   9's netlist. About 15.7 mW of run 9's partial load is work
@@ -288,9 +363,9 @@ figure and cause. Open at this commit:
   which the specification leaves without data.
 - The power figures use zero-delay activity, so glitch power is not
   counted, and the SRAM figures come from a typical-only view.
-- `signoff rtl` rests 134 of its 26,736 compare points (run 16) on random cycles
-  rather than a proof.
-- Hold at FF (+4.8 ps in run 16, on `tbl_tdata[12]`) has little margin,
+- `signoff rtl` rests 134 of its 26,736 compare points (run 17) on random cycles
+  rather than a proof, and compares only with `scan_en` and `test_mode` at 0.
+- Hold at FF (+4.8 ps in run 17, on `tbl_tdata[12]`) has little margin,
   so a flow change that moves it needs a whole sign-off run. Setup at SS
   (+13.6 ps) rests on six threshold swaps of the ECO, which act on the
   paths that the router left worst, so another routed database can need
