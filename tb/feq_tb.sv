@@ -34,7 +34,10 @@ module feq_tb;
   localparam logic [31:0] ID_VALUE           = 32'h4645_5131;
   localparam logic [31:0] CONTROL_DEFAULT    = 32'h0000_0400;
   localparam logic [31:0] IRQ_ENABLE_DEFAULT = 32'h0000_000F;
+  localparam logic [31:0] ERROR_DROPPED      = 32'h0000_0001;
   localparam logic [31:0] ERROR_MALFORMED    = 32'h0000_0002;
+  localparam logic [31:0] ERROR_DISCARDED    = 32'h0000_0004;
+  localparam logic [31:0] ERROR_FRAMING      = 32'h0000_0008;
 
   localparam int  SYMBOL_CYCLES_LIMIT  = 512;
   localparam int  LATENCY_CYCLES_LIMIT = 600;
@@ -46,6 +49,7 @@ module feq_tb;
   localparam int  RELEASE_PCLK_CYCLES  = 4;
   localparam int  STALL_TIMEOUT_CYCLES = 20000;
   localparam int  TABLE_HOLD_CYCLES    = 20;
+  localparam int  DRAIN_LIMIT_CYCLES   = 2000;
   localparam real RESET_MIN_NS         = 40.0;
   localparam real PCLK_PERIOD_NS       = 10.0;
   localparam real IDLE_WINDOW_NS       = 5000.0;
@@ -271,6 +275,14 @@ module feq_tb;
   int           symbol_end_cycles[$];
   real          first_fft_ns        = 0.0;
   real          last_llr_ns         = 0.0;
+
+  // Directed stimulus
+  bit           directed            = 1'b0;
+  bit           directed_flush      = 1'b0;
+  logic [59:0]  beat_queue[$];
+  logic [74:0]  word_queue[$];
+  int           word_stall_cycles   = 0;
+  real          last_beat_ns        = 0.0;
 
   // ==================================================================
   // Utilities
@@ -845,11 +857,60 @@ module feq_tb;
     llr_ready <= stall_output ? next_ready() : 1'b1;
   endtask
 
+  // Queue entries carry a valid bit above the beat or word, so an entry
+  // of zeros leaves the port idle for a cycle
+  task automatic drive_directed();
+    logic [59:0] beat;
+    logic [74:0] word;
+
+    if (directed_flush) begin
+      beat_queue.delete();
+      word_queue.delete();
+      fft_tvalid <= 1'b0;
+      tbl_tvalid <= 1'b0;
+      directed_flush = 1'b0;
+    end else begin
+      if (fft_tvalid && fft_tready)
+        last_beat_ns = $realtime;
+      if (!fft_tvalid || fft_tready) begin
+        if (beat_queue.size() > 0) begin
+          beat = beat_queue.pop_front();
+          fft_tvalid <= beat[59];
+          fft_tdata  <= beat[47:0];
+          fft_tlast  <= beat[48];
+          fft_tuser  <= beat[58:49];
+        end else begin
+          fft_tvalid <= 1'b0;
+        end
+      end
+
+      if (tbl_tvalid && !tbl_tready)
+        word_stall_cycles++;
+      if (!tbl_tvalid || tbl_tready) begin
+        if (word_queue.size() > 0) begin
+          word = word_queue.pop_front();
+          tbl_tvalid <= word[74];
+          tbl_tdata  <= word[63:0];
+          tbl_tlast  <= word[64];
+          tbl_tuser  <= word[73:65];
+        end else begin
+          tbl_tvalid <= 1'b0;
+        end
+      end
+    end
+
+    llr_ready <= 1'b1;
+  endtask
+
   always @(posedge clk) begin
     check_clk_ports();
-    drive_fft();
-    drive_table();
-    receive_llr();
+    if (directed) begin
+      drive_directed();
+    end else begin
+      drive_fft();
+      drive_table();
+      receive_llr();
+    end
     cycle++;
   end
 
@@ -1557,6 +1618,427 @@ module feq_tb;
   endtask
 
   // ==================================================================
+  // Directed cases
+  // ==================================================================
+
+  // Every directed burst is one symbol long, so beat 511 carries both
+  // fft_tlast and last_symbol
+  function automatic logic [59:0] beat_entry(input bit first, input bit last, input int index,
+                                             input logic [3:0] terminal, input logic [3:0] table_id);
+    logic [47:0] data;
+    data = (fft_count > 0) ? fft_memory[index % fft_count][47:0] : 48'h0;
+    return {1'b1, table_id, first, last, terminal, last, data};
+  endfunction
+
+  function automatic logic [74:0] word_entry(input bit first, input bit last, input int index,
+                                             input logic [3:0] terminal, input logic [3:0] table_id);
+    logic [63:0] data;
+    data = (table_word_count > 0) ? table_memory[index % table_word_count][63:0] : 64'h0;
+    return {1'b1, first, table_id, terminal, last, data};
+  endfunction
+
+  task automatic queue_idle(input int beats, input int words);
+    repeat (beats) beat_queue.push_back('0);
+    repeat (words) word_queue.push_back('0);
+  endtask
+
+  task automatic queue_burst(input logic [3:0] terminal, input logic [3:0] table_id, input int start, input int stop);
+    for (int i = start; i < stop; i++)
+      beat_queue.push_back(beat_entry(i == 0, i == 511, i, terminal, table_id));
+  endtask
+
+  task automatic queue_table(input logic [3:0] terminal, input logic [3:0] table_id, input int start, input int stop);
+    for (int i = start; i < stop; i++)
+      word_queue.push_back(word_entry(i == 0, i == 511, i, terminal, table_id));
+  endtask
+
+  task automatic drain_directed(input string what);
+    int waited = 0;
+    while ((beat_queue.size() > 0 || word_queue.size() > 0 || fft_tvalid || tbl_tvalid) &&
+           waited < DRAIN_LIMIT_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= DRAIN_LIMIT_CYCLES) begin
+      fail($sformatf("%s: %0d beats and %0d table words still waiting after %0d cycles", what,
+                     beat_queue.size() + int'(fft_tvalid), word_queue.size() + int'(tbl_tvalid), waited));
+      directed_flush = 1'b1;
+      repeat (2) @(posedge clk);
+    end
+  endtask
+
+  // Entries queued after the return start on the next clk edge but one,
+  // at a fixed distance from a pclk edge
+  task automatic align_to_pclk(input int offset);
+    @(posedge pclk);
+    repeat (offset) @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic pulse_rst_n();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    control_expected = CONTROL_DEFAULT;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    repeat (8) @(posedge pclk);
+  endtask
+
+  task automatic clear_error(input string when);
+    write_register("ERROR", ADDR_ERROR, 32'hF);
+    expect_register($sformatf("ERROR after clearing %s", when), ADDR_ERROR, 32'h0);
+  endtask
+
+  task automatic check_error(input string when, input logic [31:0] required, input logic [31:0] allowed);
+    logic [31:0] error_bits;
+    read_register(ADDR_ERROR, error_bits);
+    if ((error_bits & required) != required || (error_bits & ~allowed) != 32'h0 || irq != |error_bits[3:0])
+      fail($sformatf("ERROR reads %08h and irq is %0b %s, expected %08h%s", error_bits, irq, when, required,
+                     (allowed != required) ? $sformatf(" within %08h", allowed) : ""));
+  endtask
+
+  task automatic start_directed(input string section);
+    note($sformatf("directed case: %s", section));
+    directed = 1'b1;
+    pulse_rst_n();
+    clear_error($sformatf("before %s", section));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Events of one kind close together
+  // ------------------------------------------------------------------
+
+  // Each pair is two first beats d cycles apart, each cutting the live
+  // burst before it. The second burst stays open for the next pair.
+  task automatic framing_pairs(input logic [3:0] terminal, input logic [3:0] table_id);
+    logic [31:0] status;
+    logic [31:0] drops;
+    logic [31:0] bursts;
+    int          pairs = 0;
+
+    start_directed("framing errors close together");
+
+    // Active table
+    queue_table(terminal, table_id, 0, 512);
+    drain_directed("table for the framing pairs");
+    queue_burst(terminal, table_id, 0, 512);
+    drain_directed("burst taking the table");
+    repeat (4) @(posedge pclk);
+    read_register(ADDR_STATUS, status);
+    assert (status[8:0] == {1'b1, table_id, terminal} && status[18:17] == 2'd0)
+      else fail($sformatf("STATUS reads %08h with the framing table active", status));
+    read_register(ADDR_DROPS, drops);
+    read_register(ADDR_BURSTS, bursts);
+
+    // Burst left open for the first pair
+    queue_burst(terminal, table_id, 0, 3);
+    drain_directed("open burst");
+    repeat (12) @(posedge pclk);
+    check_error("with a burst open", 32'h0, 32'h0);
+
+    for (int d = 1; d <= 8; d++) begin
+      for (int offset = 0; offset < 12; offset += 4) begin
+        align_to_pclk(offset);
+        queue_burst(terminal, table_id, 0, d);
+        queue_burst(terminal, table_id, 0, 3);
+        drain_directed("framing pair");
+        repeat (12) @(posedge pclk);
+        check_error($sformatf("after first beats at cycles 0 and %0d, %0d cycles after a pclk edge", d, offset),
+                    ERROR_DROPPED | ERROR_FRAMING, ERROR_DROPPED | ERROR_FRAMING);
+        clear_error("after a framing pair");
+        pairs++;
+      end
+    end
+
+    // Last burst runs to its end
+    queue_burst(terminal, table_id, 3, 512);
+    drain_directed("end of the last burst");
+    repeat (80) @(posedge pclk);
+    check_error("after the framing pairs", 32'h0, 32'h0);
+    expect_register("DROPS after the framing pairs", ADDR_DROPS, drops + 32'(2 * pairs));
+    expect_register("BURSTS after the framing pairs", ADDR_BURSTS, bursts + 32'h1);
+  endtask
+
+  // Each pair is two first words g words apart, each cutting the table
+  // before it. The second table stays open for the next pair.
+  task automatic table_cut_pairs();
+    logic [3:0] terminal = 4'h2;
+    logic [3:0] table_id = 4'h0;
+
+    start_directed("tables cut short close together");
+
+    // Table left loading for the first pair
+    queue_table(terminal, table_id, 0, 3);
+    drain_directed("open table");
+    repeat (12) @(posedge pclk);
+    check_error("with a table loading", 32'h0, 32'h0);
+
+    for (int g = 1; g <= 7; g++) begin
+      for (int offset = 0; offset < 12; offset += 4) begin
+        align_to_pclk(offset);
+        table_id = table_id + 4'd1;
+        queue_table(terminal, table_id, 0, g);
+        table_id = table_id + 4'd1;
+        queue_table(terminal, table_id, 0, 3);
+        drain_directed("table pair");
+        repeat (12) @(posedge pclk);
+        check_error($sformatf("after first words at words 0 and %0d, %0d cycles after a pclk edge", g, offset),
+                    ERROR_MALFORMED, ERROR_MALFORMED);
+        clear_error("after a table pair");
+      end
+    end
+  endtask
+
+  // A burst discards the older table in the shadow bank at its first beat
+  // and waits. A second older table starts gap cycles later and is
+  // discarded in the wait, then the burst's own table arrives.
+  task automatic discard_pairs();
+    logic [3:0] terminal = 4'h9;
+    logic [3:0] table_id;
+    int         gaps[2] = '{0, 7};
+    int         number  = 0;
+
+    start_directed("older tables discarded close together");
+
+    foreach (gaps[i]) begin
+      for (int offset = 0; offset < 12; offset += 4) begin
+        number++;
+        table_id = 4'(4 * number);
+
+        // Older table in the shadow bank
+        queue_table(terminal, table_id - 4'd2, 0, 1);
+        drain_directed("older table");
+        repeat (4) @(posedge clk);
+
+        // Burst, second older table and the burst's own table
+        align_to_pclk(offset);
+        queue_burst(terminal, table_id, 0, 512);
+        queue_idle(0, 1 + gaps[i]);
+        queue_table(terminal, table_id - 4'd1, 0, 1);
+        queue_idle(0, 3);
+        queue_table(terminal, table_id, 0, 512);
+        drain_directed("burst after discarded tables");
+        repeat (12) @(posedge pclk);
+        check_error($sformatf("after discards at a first beat and %0d cycles later in its wait, %0d cycles after a pclk edge",
+                              2 + gaps[i], offset), ERROR_DISCARDED, ERROR_DISCARDED);
+        clear_error("after a discarded pair");
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Table with tbl_tlast on its first word
+  // ------------------------------------------------------------------
+
+  task automatic table_last_on_first();
+    logic [3:0]  terminal = 4'h5;
+    logic [3:0]  table_id = 4'hA;
+    logic [31:0] status;
+    int          closed = 0;
+
+    start_directed("table with tbl_tlast on its first word");
+    read_register(ADDR_STATUS, status);
+    assert (status[18:17] == 2'd0) else fail($sformatf("STATUS reads %08h before the table, shadow not empty", status));
+
+    // Malformed table of 512 words
+    word_stall_cycles = 0;
+    word_queue.push_back(word_entry(1'b1, 1'b1, 0, terminal, table_id));
+    queue_table(terminal, table_id, 1, 512);
+    drain_directed("words after a first word with tbl_tlast");
+    repeat (20) begin
+      @(posedge clk);
+      if (!tbl_tready)
+        closed++;
+    end
+    assert (word_stall_cycles == 0 && closed == 0)
+      else fail($sformatf("tbl_tready low for %0d cycles in and %0d of 20 cycles after a table with tbl_tlast on its first word",
+                          word_stall_cycles, closed));
+
+    repeat (4) @(posedge pclk);
+    read_register(ADDR_STATUS, status);
+    assert (status[18:17] == 2'd0)
+      else fail($sformatf("STATUS reads %08h after a table with tbl_tlast on its first word, shadow state %0d, expected 0",
+                          status, status[18:17]));
+    check_error("after a table with tbl_tlast on its first word", ERROR_MALFORMED, ERROR_MALFORMED);
+    clear_error("after a table with tbl_tlast on its first word");
+
+    // Next table loads normally
+    queue_table(terminal, table_id + 4'd1, 0, 512);
+    drain_directed("table after one with tbl_tlast on its first word");
+    repeat (4) @(posedge pclk);
+    expect_register("STATUS after the next table", ADDR_STATUS, {13'h0, 2'd2, table_id + 4'd1, terminal, 9'h0});
+    check_error("after the next table", 32'h0, 32'h0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Events just after a release
+  // ------------------------------------------------------------------
+
+  // rst_n rises between clk edges, and entries queued then transfer from
+  // the edge after the next, so an entry after x - 1 idle ones arrives x
+  // cycles after the rise
+  task automatic events_after_rst_release();
+    logic [31:0] drops;
+
+    start_directed("events just after rst_n rises");
+
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int x = 3; x <= 32; x++) begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b0;
+        control_expected = CONTROL_DEFAULT;
+        #(RESET_MIN_NS);
+        rst_n = 1'b1;
+
+        if (kind == 0) begin
+          // Table cut after one word
+          queue_idle(0, x - 1);
+          queue_table(4'h2, 4'h1, 0, 1);
+          queue_table(4'h2, 4'h2, 0, 1);
+        end else begin
+          // Waiting burst dropped by a newer table
+          queue_idle(x - 1, x + 3);
+          queue_burst(4'h2, 4'h4, 0, 1);
+          queue_table(4'h2, 4'hC, 0, 1);
+        end
+
+        repeat (10) @(posedge pclk);
+        drain_directed("events after rst_n");
+        if (kind == 0) begin
+          check_error($sformatf("after a table cut at cycle %0d after rst_n rose", x), ERROR_MALFORMED, ERROR_MALFORMED);
+        end else begin
+          check_error($sformatf("after a burst at cycle %0d after rst_n rose was dropped", x), ERROR_DROPPED, ERROR_DROPPED);
+          read_register(ADDR_DROPS, drops);
+          assert (drops == 32'h1)
+            else fail($sformatf("DROPS reads %08h after a burst at cycle %0d after rst_n rose was dropped", drops, x));
+        end
+        clear_error("after an event that followed rst_n");
+      end
+    end
+  endtask
+
+  // A live burst is cut by fft_tlast on an early beat, a framing error
+  // that comes one clk cycle later at each step after presetn rises. The
+  // APB side leaves reset at the third pclk edge after the rise, and every
+  // error from then on must reach ERROR.
+  task automatic framing_after_presetn(input logic [3:0] terminal, input logic [3:0] table_id);
+    real length;
+    real start_ns;
+    real rise_ns;
+    real left_ns;
+    real target_ns;
+    int  last_index;
+    bit  required;
+
+    note("directed case: framing errors just after presetn rises");
+
+    for (int i = 0; i < 36; i++) begin
+      // Burst across the presetn pulse
+      length = RESET_MIN_NS + real'((7 * i) % 10);
+      @(posedge clk);
+      #(period_ns / 4.0);
+      start_ns   = $realtime;
+      target_ns  = start_ns + 8.0 + length + 20.0 + real'(i) * period_ns;
+      last_index = int'($ceil((target_ns - start_ns) / period_ns - 1.75));
+      queue_burst(terminal, table_id, 0, last_index);
+      beat_queue.push_back(beat_entry(1'b0, 1'b1, last_index, terminal, table_id));
+
+      #(8.0);
+      presetn = 1'b0;
+      #(length);
+      presetn = 1'b1;
+      rise_ns = $realtime;
+      repeat (3) @(posedge pclk);
+      left_ns = $realtime;
+      drain_directed("burst across presetn");
+      required = last_beat_ns > left_ns;
+
+      repeat (8) @(posedge pclk);
+      check_error($sformatf("after a framing error %0.1f ns after presetn rose (%0.1f ns low), %0.1f ns after the APB side left reset",
+                            last_beat_ns - rise_ns, length, last_beat_ns - left_ns),
+                  required ? (ERROR_DROPPED | ERROR_FRAMING) : 32'h0, ERROR_DROPPED | ERROR_FRAMING);
+      clear_error("after a framing error that followed presetn");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Event crossing under resets
+  // ------------------------------------------------------------------
+
+  // A malformed table raises an event and a reset of minimum length
+  // starts at each clk cycle of its crossing and return. The event may be
+  // kept or lost, no other may appear, and an event after the releases
+  // must be reported. presetn acts 20 to 30 ns after it falls, so its
+  // table comes later.
+  task automatic crossing_under_resets();
+    string names[3] = '{"rst_n", "presetn", "both resets"};
+    int    lead[3]  = '{0, 28, 0};
+    string when;
+
+    start_directed("event crossing under resets");
+
+    for (int r = 0; r < 3; r++) begin
+      for (int s = 0; s < 45; s++) begin
+        when = $sformatf("with %s falling %0d cycles after a table error was queued", names[r], s);
+
+        // Table error, then the reset
+        @(posedge pclk);
+        @(posedge clk);
+        #(period_ns / 4.0);
+        queue_idle(0, lead[r]);
+        queue_table(4'h1, 4'(s), 0, 1);
+        word_queue.push_back(word_entry(1'b0, 1'b1, 1, 4'h1, 4'(s)));
+
+        #(real'(s) * period_ns);
+        if (r != 1) begin
+          rst_n = 1'b0;
+          control_expected = CONTROL_DEFAULT;
+        end
+        if (r != 0)
+          presetn = 1'b0;
+        #(RESET_MIN_NS);
+        rst_n   = 1'b1;
+        presetn = 1'b1;
+
+        // Kept or lost, and nothing after the clear
+        repeat (5) @(posedge pclk);
+        drain_directed($sformatf("table error %s", when));
+        check_error(when, 32'h0, ERROR_MALFORMED);
+        write_register("ERROR", ADDR_ERROR, 32'hF);
+        repeat (3) begin
+          @(posedge pclk);
+          assert (!irq) else fail($sformatf("irq after clearing ERROR, %s", when));
+        end
+
+        // Event after both releases
+        @(posedge clk);
+        #(period_ns / 4.0);
+        queue_table(4'h1, 4'(s), 0, 1);
+        word_queue.push_back(word_entry(1'b0, 1'b1, 1, 4'h1, 4'(s)));
+        repeat (5) @(posedge pclk);
+        check_error($sformatf("after a table error that followed %s", when), ERROR_MALFORMED, ERROR_MALFORMED);
+      end
+    end
+    clear_error("after the crossing sweep");
+  endtask
+
+  task automatic run_directed_cases();
+    if (test_name == "framing") begin
+      framing_pairs(4'h6, 4'h3);
+      framing_after_presetn(4'h6, 4'h3);
+    end else if (test_name == "tables") begin
+      table_last_on_first();
+      table_cut_pairs();
+      discard_pairs();
+    end else if (test_name == "resets") begin
+      events_after_rst_release();
+      crossing_under_resets();
+    end
+  endtask
+
+  // ==================================================================
   // Main sequence
   // ==================================================================
 
@@ -1603,6 +2085,7 @@ module feq_tb;
 
     report_figures();
     final_checks();
+    run_directed_cases();
     finish_run();
   end
 
