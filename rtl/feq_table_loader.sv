@@ -69,6 +69,7 @@ module feq_table_loader (
   assign final_word = word == 9'd511;
 
   logic start;
+  logic bad_first;
   logic skip;
   logic early_first;
   logic bad_last;
@@ -77,16 +78,18 @@ module feq_table_loader (
   logic finish;
 
   // A first word that ends a malformed table is left at the head, so that
-  // it starts the next table in the following cycle.
-  assign start       = head_valid & ~loading & head_first & (shadow_state == EMPTY);
+  // it starts the next table in the following cycle. A first word with
+  // tbl_tlast is a malformed table of its own, and starts none.
+  assign start       = head_valid & ~loading & head_first & ~head_last & (shadow_state == EMPTY);
+  assign bad_first   = head_valid & ~loading & head_first & head_last & (shadow_state == EMPTY);
   assign skip        = head_valid & ~loading & ~head_first & (shadow_state != COMPLETE);
   assign early_first = head_valid & loading & head_first;
   assign bad_last    = head_valid & loading & ~head_first & (head_last != final_word);
   assign store       = head_valid & loading & ~head_first & (head_last == final_word);
-  assign malformed   = early_first | bad_last;
+  assign malformed   = early_first | bad_last | bad_first;
   assign finish      = store & final_word;
 
-  assign pop = start | skip | bad_last | store;
+  assign pop = start | bad_first | skip | bad_last | store;
 
   // ==========================================================================
   // Loader and bank state
