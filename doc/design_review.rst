@@ -34,9 +34,11 @@ the specification now carries, and the test or run that covers it.
    R5    high      Flops behind closed clock gates keep stale state      The synchronized reset forces every gate open and     Bench run ``resets``
                    after a reset, and a registered ready counts a beat   closes the stream ports in the same cycle
                    that the block drops
-   R6    medium    Crossings invent events or land writes after a        Receivers track the synchronizer output while either  Bench run ``resets``
-                   reset of one side                                     side is in reset and for three cycles after; an
-                                                                         aborted request is withdrawn; 40 ns minimum resets
+   R6    medium    Crossings invent events or land writes after a        The event receiver tracks the toggles while either    Bench run ``resets``
+                   reset of one side                                     side is in reset, and a toggle flips again only once
+                                                                         pclk returns it. Requests are ignored while either
+                                                                         side is in reset and for three cycles after, and an
+                                                                         aborted request is withdrawn. 40 ns minimum resets
    R7    medium    The angle of the total is biased when the pilots      Common phase at the centroid from theta_lo and        Bench run ``notch``, model test of the
                    are not symmetric (1.4 degrees with a notch)          delta                                                 residual phase
    R8    medium    Table macro pins faced away from the loader, and      Row T0, channel, T2, T1, channel, T3 of about         Floorplan check in CI, placed timing of the

@@ -87,22 +87,13 @@ module feq_apb (
   // Error events
   // ==========================================================================
 
-  logic [1:0] hold_count;
   logic       tracking;
   logic [3:0] evt_reference;
   logic [3:0] event_seen;
 
-  // Toggles are taken as the reference while either side is in reset and
-  // for three cycles after, because a reset of clk alone clears them.
-  always_ff @(posedge pclk) begin
-    if (prst || core_in_reset) begin
-      hold_count <= 2'd3;
-    end else if (hold_count != 2'd0) begin
-      hold_count <= hold_count - 2'd1;
-    end
-  end
-
-  assign tracking = prst || core_in_reset || (hold_count != 2'd0);
+  // A reset of clk alone clears the toggles, so they are taken as the
+  // reference while either side is in reset.
+  assign tracking = prst || core_in_reset;
 
   always_ff @(posedge pclk) begin
     evt_reference <= evt_sync;
