@@ -439,8 +439,10 @@ the output fall behind the input.
    =========  ===========  =========  =========
 
 The two clocks are asynchronous. Configuration and status cross by a request
-and acknowledge handshake that holds the data, and event flags cross as
-toggles through two-flop synchronizers.
+and acknowledge handshake that holds the data. Each kind of error event
+crosses as a toggle through a two-flop synchronizer, and ``pclk`` returns the
+toggle that it has taken through another. A toggle flips again only once its
+return matches, and events of that kind meanwhile are held as pending.
 
 Each domain has its own reset input, ``rst_n`` for ``clk`` and ``presetn`` for
 ``pclk``. Both edges of each reset are synchronized to its clock by three

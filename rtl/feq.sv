@@ -169,6 +169,7 @@ module feq #(
   logic        ack;
   logic [31:0] core_rdata;
   logic [3:0]  evt_toggle;
+  logic [3:0]  evt_taken;
 
   feq_apb u_apb (
     .pclk       (pclk),
@@ -189,7 +190,8 @@ module feq #(
     .req_wdata  (req_wdata),
     .ack        (ack),
     .core_rdata (core_rdata),
-    .evt_toggle (evt_toggle)
+    .evt_toggle (evt_toggle),
+    .evt_taken  (evt_taken)
   );
 
   feq_core_regs u_core_regs (
@@ -203,6 +205,7 @@ module feq #(
     .ack                 (ack),
     .rdata               (core_rdata),
     .evt_toggle          (evt_toggle),
+    .evt_taken           (evt_taken),
     .evt_burst_dropped   (evt_burst_dropped),
     .evt_table_malformed (evt_table_malformed),
     .evt_table_discarded (evt_table_discarded),

@@ -30,7 +30,8 @@ module feq_apb (
   output logic [15:0] req_wdata,
   input  logic        ack,
   input  logic [31:0] core_rdata,
-  input  logic [3:0]  evt_toggle
+  input  logic [3:0]  evt_toggle,
+  output logic [3:0]  evt_taken
 );
 
   // ==========================================================================
@@ -92,7 +93,8 @@ module feq_apb (
   logic [3:0] event_seen;
 
   // A reset of clk alone clears the toggles, so they are taken as the
-  // reference while either side is in reset.
+  // reference while either side is in reset. The change that the clear
+  // makes reaches evt_sync no earlier than core_in_reset rises.
   assign tracking = prst || core_in_reset;
 
   always_ff @(posedge pclk) begin
@@ -100,6 +102,14 @@ module feq_apb (
   end
 
   assign event_seen = tracking ? 4'd0 : (evt_sync ^ evt_reference);
+
+  // Each toggle taken is returned to clk, which flips a toggle again only
+  // once its return matches. While either side is in reset the return is
+  // the inverse of the toggle, so clk holds its events until pclk counts
+  // flips again.
+  always_ff @(posedge pclk) begin
+    evt_taken <= tracking ? ~evt_sync : evt_sync;
+  end
 
   // ==========================================================================
   // ERROR, IRQ_ENABLE and irq

@@ -18,6 +18,7 @@ module feq_core_regs (
 
   // Error events towards pclk
   output logic [3:0]  evt_toggle,
+  input  logic [3:0]  evt_taken,
 
   // Front status and events
   input  logic        evt_burst_dropped,
@@ -165,11 +166,35 @@ module feq_core_regs (
   // Error event toggles
   // ==========================================================================
 
+  // A kind's toggle flips once for its events and not again until pclk
+  // returns it (evt_taken), so no two flips fall between two pclk samples.
+  // Events meanwhile are held as pending. Events raised while pclk is in
+  // reset are lost, as its ERROR register is.
+  logic [3:0] evt_taken_sync;
+  logic [3:0] evt_raised;
+  logic [3:0] evt_pending;
+  logic [3:0] evt_free;
+
+  feq_sync #(
+    .WIDTH (4)
+  ) u_sync_taken (
+    .clk (clk),
+    .d   (evt_taken),
+    .q   (evt_taken_sync)
+  );
+
+  assign evt_raised = {evt_framing, evt_table_discarded, evt_table_malformed, evt_burst_dropped};
+  assign evt_free   = ~(evt_toggle ^ evt_taken_sync);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      evt_toggle <= 4'd0;
+      evt_toggle  <= 4'd0;
+      evt_pending <= 4'd0;
+    end else if (prst_sync) begin
+      evt_pending <= 4'd0;
     end else begin
-      evt_toggle <= evt_toggle ^ {evt_framing, evt_table_discarded, evt_table_malformed, evt_burst_dropped};
+      evt_toggle  <= evt_toggle ^ ((evt_raised | evt_pending) & evt_free);
+      evt_pending <= (evt_raised | evt_pending) & ~evt_free;
     end
   end
 

@@ -104,8 +104,8 @@ reason = "each domain's synchronized reset, seen by the other domain through a s
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.req", "u_core_regs.ack", "u_core_regs.evt_toggle"]
-reason = "request and acknowledge of the register handshake, and the event toggles"
+from   = ["u_apb.req", "u_core_regs.ack", "u_core_regs.evt_toggle", "u_apb.evt_taken"]
+reason = "request and acknowledge of the register handshake, the event toggles and the toggles that pclk has taken"
 
 [[crossing]]
 scheme = "qualified"
