@@ -74,7 +74,8 @@ The input accepts one beat a cycle within a burst. ``fft_tready`` is low
 while burst control waits for a table (rule 4 of section 4.3 of the
 specification), while the table macro that the next beat reads is not ready,
 while the symbol buffer macro that the next beat writes is still being read,
-and for at most 4 cycles between bursts.
+for at most 4 cycles between bursts, and for at most one cycle for each beat
+with ``first`` set inside a burst, within the 3 beats that follow it.
 
 3. Table stream
 ===============
@@ -90,7 +91,14 @@ and for at most 4 cycles between bursts.
    ======  ============  ================================================================
 
 ``tbl_tready`` is low while the shadow bank holds a complete table that no
-burst has taken, and for at most 2 cycles after a flip.
+burst has taken. It rises again at most 3 cycles after burst control takes
+the first beat of the burst that takes or discards that table, which is 3
+cycles after that beat is accepted when no beat waits ahead of it. From the
+second cycle after a shadow table's 511th word is accepted until its last
+word is accepted, it is also low in every cycle that follows one in which it
+was high, so the last word waits at most one cycle. It can be low in the 7
+cycles after a word that makes a table malformed, and for 3 cycles after a
+shadow table's word 511 that lacks ``tbl_tlast``.
 
 4. LLR output
 =============
@@ -105,14 +113,17 @@ the terminal of the burst on every beat.
 ================
 
 The slave decodes ``paddr[11:2]``. Registers in the ``pclk`` domain answer
-with no wait state. Core registers are in the ``clk`` domain and answer after
-a handshake of at most 8 ``pclk`` cycles. While ``rst_n`` is low, as seen in
-the ``pclk`` domain, an access to a core register completes at once with
-``pslverr`` and has no effect. An access to an unmapped address completes
-with ``pslverr``. Writes to read-only registers are ignored. An access in
-the cycles after ``rst_n`` rises ends with ``pslverr`` until the release has
-reached ``pclk`` (at most 4 ``pclk`` cycles). ``paddr[1:0]`` is ignored and
-unused register bits read as 0.
+with no wait state. Core registers are in the ``clk`` domain and answer with
+at most 8 wait states. While ``rst_n`` is low, as seen in the ``pclk`` domain,
+an access to a core register completes at once with ``pslverr`` and has no
+effect. An access to an unmapped address completes with ``pslverr``. Writes to
+read-only registers are ignored and end without ``pslverr``. An access in the
+cycles after ``rst_n`` rises ends with ``pslverr`` until the release has
+reached ``pclk`` (at most 4 ``pclk`` cycles). ``irq`` and the APB outputs take
+their reset values at most 4 ``pclk`` cycles after ``presetn`` falls. An
+access that begins in the 3 ``pclk`` cycles after ``presetn`` rises is held
+with ``pready`` low until the slave leaves reset, and then ends as any other
+access. ``paddr[1:0]`` is ignored and unused register bits read as 0.
 
 .. table:: Register map
 
@@ -126,7 +137,8 @@ unused register bits read as 0.
                                                           8 active valid, 12:9 shadow terminal,
                                                           16:13 shadow table ID, 18:17 shadow state
                                                           (0 empty, 1 loading, 2 complete)
-   0x00C    ``BURSTS``      RO      clk     0x00000000    31:0 bursts that ended and were not dropped
+   0x00C    ``BURSTS``      RO      clk     0x00000000    31:0 bursts not dropped, counted when the input
+                                                          takes their last beat
    0x010    ``DROPS``       RO      clk     0x00000000    15:0 bursts dropped, whole or in part
    0x014    ``ERROR``       RW1C    pclk    0x00000000    0 burst_dropped, 1 table_malformed,
                                                           2 table_discarded, 3 framing
@@ -135,7 +147,16 @@ unused register bits read as 0.
                                                           31:12 its slope, saturated to 20 bits
    =======  ==============  ======  ======  ============  ==============================================
 
-Counters wrap. ``irq`` is ``|(ERROR & IRQ_ENABLE)``.
+Counters wrap. ``irq`` is ``|(ERROR & IRQ_ENABLE)``. The terminal and ID of
+an empty shadow bank or an invalid active bank are not defined.
+
+``DROPS``, ``BURSTS`` and ``STATUS`` change at most 2 ``clk`` cycles after
+burst control or the loader takes the beat or word that causes the change,
+and ``PHASE`` 37 cycles after burst control takes the last beat of the
+symbol. The ``ERROR`` bit of an event is set at most 5 ``pclk`` cycles after
+that, or 9 when another event of its kind came in the 9 cycles before.
+Output backpressure delays burst control, so with the output stalled and the
+symbol buffer full a framing error can wait until the output moves.
 
 6. Requests that meet
 =====================

@@ -142,6 +142,9 @@ When a burst is dropped from a symbol on, the symbols before it are output
 normally, the symbol in progress and every later symbol of the burst give no
 LLRs, and the burst gives no ``llr_last`` beat.
 
+Framing is also checked in a burst that is dropped as a whole. A dropped
+burst raises ``burst_dropped`` and counts in ``DROPS`` once.
+
 4.2 Table loader
 ----------------
 
@@ -152,9 +155,8 @@ words with ``first`` on word 0 only and ``tbl_tlast`` on word 511 only.
 
 The loader writes a table into the shadow bank, word w of the lower half
 (w < 256) to the bank's lower macro and word w of the upper half to its
-upper macro. It accepts one word a cycle while the shadow bank is free or
-holds the table being loaded. It holds ``tbl_tready`` low while the shadow
-bank holds a complete table that no burst has taken yet.
+upper macro. It accepts one word a cycle, except as interface section 3
+states.
 
 A word without ``first`` while no table is being loaded is discarded. This
 is how the loader comes back into step after a reset. A malformed table
@@ -208,18 +210,23 @@ decides as follows. A table matches when its ID is K and its terminal is T.
 3. Otherwise, the shadow bank holds a newer table. The burst is dropped (its
    table is missing) and the shadow table is kept for a later burst.
 4. Otherwise the shadow bank is empty or holds an older table. An older table
-   is discarded (event ``table_discarded``). The input then waits, with
-   ``fft_tready`` low, for the first word of the next table, for at most
-   ``CONTROL.TABLE_WAIT`` cycles. Each table that starts in that time is
-   judged by rules 1 and 3 again, an older one being discarded and the wait
-   going on. When the wait runs out the burst is dropped.
+   is discarded (event ``table_discarded``). The input takes up to 3 beats
+   after the first, keeps them, and then waits with ``fft_tready`` low for
+   the first word of the next table, for at most ``CONTROL.TABLE_WAIT``
+   cycles. The wait is counted from the cycle in which the first beat is
+   accepted, later by any beats queued before it. A table whose first word
+   is accepted within that many cycles is judged by rules 1 and 3 again, an
+   older one being discarded and the wait going on, and a later one is not.
+   When the wait runs out the burst is dropped.
 
 A burst that is dropped as a whole has its beats accepted and gives no LLRs.
-Every dropped burst raises ``burst_dropped`` and counts in ``DROPS``.
 
 A burst may flip onto a table that is still loading. The input then stalls
-only while the macro that the next beat reads is not ready, so a burst can
-start as soon as the first 256 words of its table are in. If that table
+only while the macro that the next beat reads is not ready, and takes that
+beat at most 4 cycles after the table word that makes the macro ready is
+accepted, so a burst can start as soon as the first 256 words of its table
+are in. A wait that ends with the burst dropped lets the input move at most
+5 cycles after the first word of the table that ends it. If that table
 turns out malformed, the burst is dropped from its current symbol on, and
 the active bank then holds no table.
 
@@ -231,7 +238,7 @@ streams keep moving in every case, and the next well-formed table that is in
 time is used normally.
 
 Between bursts whose tables are in time, the input accepts the first beat of
-the next burst at most 4 cycles after the last beat of the previous one.
+the next burst after at most 4 idle cycles.
 
 4.4 Symbol buffer
 -----------------
@@ -311,7 +318,7 @@ kept with four extra bits until the end.
 
 A[i] = floor(2^20 * atan(2^-i) / (2 pi) + 0.5), in 2^-20 turn. The values
 are 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81,
-41, 20, 10, 5. The error is below 1 LSB of the 16-bit angle. The registers
+41, 20, 10, 5. The error is below 1.1 LSB of the 16-bit angle. The registers
 need 24 bits, because the gain of the iterations is 1.647.
 
 With theta_lo = vec(S_lo) and theta_hi = vec(S_hi), and the constants of the
