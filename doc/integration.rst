@@ -209,7 +209,7 @@ edge (y for west and east, x for north and south).
    ===============  =====  ===  =====  =====  ================================
 
 The table pins lie above the two channels of the table row, and the LLR pins
-end below the keep-out. The routed database, the LEF, both Liberty models
+end below the keep-out. The routed database, the LEF, every Liberty model
 and the netlist list the same 353 ports (351 signal pins and the two supply
 nets).
 
@@ -416,9 +416,8 @@ minimum. The delays of each interface are listed below.
 
 Every delay is referenced to a register clock pin at the mean clock arrival
 of its clock, so the clock's insertion delay in the block is already
-counted. The hand-off SDC names these pins with ``-reference_pin``
-(``u_front/stage_index[7][2]$_DFFE_PP_/CLK`` for clk and
-``u_apb/prdata[6]$_SDFFE_PP0P_/CLK`` for pclk in the SDC of 1.2).
+counted. The hand-off SDC of each mode names these pins with
+``-reference_pin`` (section 5).
 
 The reset inputs carry no hold check. Their path from the pin to the first
 synchronizer stage is bounded at 889 ps in mission mode. In shift mode the
@@ -446,55 +445,81 @@ are given below.
 
 ``make views`` writes the hand-off views of the routed database into
 ``build/views`` and checks them against the database. The check requires
-every port of the database in the LEF, both Liberty models and the netlist
+every port of the database in the LEF, every Liberty model and the netlist
 (all 353 on run 16), and no LEF shape below M5 in the keep-out, and it
-fails on any shape of the database below M5 inside the keep-out.
-``make views-fault`` shows it failing on damaged views, on the LEF of
-release 1.0 (``tests/cases/views_1_0``) and on a database with a wire drawn
-into the keep-out. The views are listed below.
+fails on any shape of the database below M5 inside the keep-out. It also
+holds each mode's SDC and models to the case analysis of that mode
+(section 3). A port that the mode holds has no arc in its models, and
+every other input that reaches a cell has a setup or recovery arc.
+``make views-fault`` shows the check failing on damaged views, on the LEF
+of release 1.0 (``tests/cases/views_1_0``), on the SDC and slow model of
+release 1.2.1 (``tests/cases/views_1_2_1``) and on a database with a wire
+drawn into the keep-out. The views are listed below.
 
 .. table:: Views
 
-   ===============  =====================  =============================================  =========
-   File             Corner                 Written by                                     Committed
-   ===============  =====================  =============================================  =========
-   ``feq.gds``      all                    Copy of the flow's final GDS                   no
-   ``feq.lef``      all                    ``write_abstract_lef``, SS run, keep-out free  yes
-   ``feq.v``        all                    ``write_verilog`` without filler, tap, endcap  no
-                                           and antenna cells, SS run
-   ``feq.sdc``      all, mode func         The flow's final SDC after routing             yes
-   ``feq_SS.spef``  SS                     ``extract_parasitics``, SS run                 no
-   ``feq_FF.spef``  FF                     ``extract_parasitics``, FF run                 no
-   ``feq_SS.lib``   SS, 0.63 V, 100 C      ``write_timing_model``, SS run                 yes
-   ``feq_FF.lib``   FF, 0.77 V, 0 C        ``write_timing_model``, FF run                 yes
-   ===============  =====================  =============================================  =========
+   ====================  =================  =====  ==============================================  =========
+   File                  Corner             Mode   Written by                                      Committed
+   ====================  =================  =====  ==============================================  =========
+   ``feq.gds``           all                all    Copy of the flow's final GDS                    no
+   ``feq.lef``           all                all    ``write_abstract_lef``, SS run, keep-out free   yes
+   ``feq.v``             all                all    ``write_verilog`` without filler, tap, endcap   no
+                                                   and antenna cells, SS run
+   ``feq_SS.spef``       SS                 all    ``extract_parasitics``, SS run                  no
+   ``feq_FF.spef``       FF                 all    ``extract_parasitics``, FF run                  no
+   ``feq_func.sdc``      SS and FF          func   ``write_sdc`` of ``constraints/feq_func.sdc``   yes
+   ``feq_shift.sdc``     SS and FF          shift  ``write_sdc`` of ``constraints/feq_shift.sdc``  yes
+   ``feq_func_SS.lib``   SS, 0.63 V, 100 C  func   ``write_timing_model``, SS func run             yes
+   ``feq_func_FF.lib``   FF, 0.77 V, 0 C    func   ``write_timing_model``, FF func run             yes
+   ``feq_shift_SS.lib``  SS, 0.63 V, 100 C  shift  ``write_timing_model``, SS shift run            yes
+   ``feq_shift_FF.lib``  FF, 0.77 V, 0 C    shift  ``write_timing_model``, FF shift run            yes
+   ====================  =================  =====  ==============================================  =========
 
-Each corner is written by its own OpenROAD run of ``flow/views.tcl``,
-which loads only that corner's cells. ``write_timing_model`` emits the two
-timing groups of ``scan_en``, the one input timed against both clocks, in
-either order from one build to the next. ``scripts/order_liberty.py``
-therefore sorts the timing groups of every pin by related pin and timing
-type as each model is written, so that a rebuild is byte-equal to the
-committed model. ``make views-order``, which CI runs, swaps the two groups
-in a copy of each committed model and shows the step restoring the
-committed file. The platform has one set of extraction
-rules, so both SPEF files hold the same parasitics. ``make views-commit``
-copies the LEF, both Liberty models and the SDC into ``views/``. Each of
-them is a ``[[rebuilt]]`` entry of ``signoff/feq.toml``, so every sign-off
-run compares the committed file with the one rebuilt from its own layout,
-and ``make signoff`` builds the views before it runs the checks.
+Each view is written by an OpenROAD run of its own. ``flow/views.tcl``
+writes the SPEF of one corner, and at SS the LEF and the netlist too.
+``flow/views_sdc.tcl`` writes the SDC of one mode and
+``flow/views_model.tcl`` the model of one mode at one corner. A model run
+loads only its corner's cells, because with both corners in one session
+the fast model takes the slow corner's clock-to-output delays.
+``write_timing_model`` can emit the timing groups of an input timed
+against both clocks in either order from one build to the next. In the
+shift models these
+inputs are ``scan_en``, ``rst_n`` and ``presetn``, and the func models
+have none. ``scripts/order_liberty.py`` therefore sorts the timing groups of every
+pin by related pin and timing type as each model is written, so that a
+rebuild is byte-equal to the committed model. ``make views-order``, which
+CI runs, reverses the groups of one pin in a copy of each committed model
+and shows the step restoring the committed file. The platform has one set
+of extraction rules, so both SPEF files hold the same parasitics. ``make
+views-commit`` copies the LEF, both SDC files and the four models into
+``views/``. Each of them is a ``[[rebuilt]]`` entry of
+``signoff/feq.toml``, so every sign-off run compares the committed file
+with the one rebuilt from its own layout, and ``make signoff`` builds the
+views before it runs the checks.
 
-The hand-off SDC is the mission-mode SDC as the flow wrote it after
-routing. Its port delays already name their reference pins, so it reads
-without the clock-arrival procedures of the sign-off command, which
-``constraints/feq_func.sdc`` sources. The shift mode is given only by
-``constraints/feq_shift.sdc``.
+Each hand-off SDC holds the sign-off constraints of its mode. They are
+read on the routed database with the SPEF and cells of SS and FF and
+written back with ``write_sdc``. The sign-off constraints place their
+port delays through the clock-arrival procedures of the sign-off command,
+which pick the register clock pin nearest the mean arrival of each clock.
+The hand-off SDC names the pin chosen at SS and FF together as
+``-reference_pin``, so it reads without those procedures. The func SDC
+holds ``scan_en`` and ``test_mode`` at 0 at the ports. The shift SDC holds
+``test_mode`` at 1 at its port and the SE pins of the scan flops at 1, and
+times ``scan_en`` into the SE pins of the clock gates against both clocks.
 
-The Liberty models are written from the hand-off SDC without its
+The flow's own SDC is not handed off. It leaves ``scan_en`` free, with a
+false path for setup from it, so that one layout run repairs the hold of
+both modes, and it limits fanout to 64 for repair.
+
+Each model is written from its mode's hand-off SDC without its
 ``set_driving_cell`` lines, because ``write_timing_model`` would otherwise
 add the assumed driver's delay to every arc. Their arcs start at the pins,
-and the chip's timing adds its own drivers. The models are written with the
-derates of that SDC in force, which are listed below.
+and the chip's timing adds its own drivers. In the func models
+``scan_en`` and ``test_mode`` have no arcs. In the shift models
+``test_mode`` has none, and ``scan_en`` has setup and hold arcs against
+``clk`` and ``pclk``. The models are written with the derates of the
+SDC in force, which are the same in both modes and are listed below.
 
 .. table:: Derates
 
@@ -505,7 +530,7 @@ derates of that SDC in force, which are listed below.
    ``fakeram_256x64``          0.90, 1.10     Cell
    ==========================  =============  ==================
 
-The SRAM has only a typical view (TT, 0.7 V, 25 C), and the flow and both
+The SRAM has only a typical view (TT, 0.7 V, 25 C), and the flow and the
 block models read that view at every corner. The SS and FF models therefore
 carry the SRAM arcs of the typical view, widened by the doubled derate
 above in place of slow and fast SRAM data. ``signoff/feq.toml`` sets no

@@ -14,8 +14,13 @@ from pathlib import Path
 import odb
 
 CORNERS = ("SS", "FF")
-VIEWS = ["feq.gds", "feq.lef", "feq.v", "feq.sdc"] + \
-        [f"feq_{corner}.{kind}" for corner in CORNERS for kind in ("spef", "lib")]
+# Ports held by case analysis in each mode
+MODES = {"func": {"scan_en": "0", "test_mode": "0"},
+         "shift": {"test_mode": "1"}}
+VIEWS = ["feq.gds", "feq.lef", "feq.v"] + \
+        [f"feq_{corner}.spef" for corner in CORNERS] + \
+        [f"feq_{mode}.sdc" for mode in MODES] + \
+        [f"feq_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
 PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL"}
 
 faults = []
@@ -43,8 +48,12 @@ def read_database(path):
         stop(1)
     block = database.getChip().getBlock()
     ports = {}
+    unread = set()
     for term in block.getBTerms():
         ports[term.getName()] = (term.getSigType(), term.getIoType())
+        net = term.getNet()
+        if term.getIoType() == "INPUT" and (net is None or not net.getITerms()):
+            unread.add(term.getName())
     masters = Counter()
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -54,7 +63,7 @@ def read_database(path):
     micron = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     size = ((die.xMax() - die.xMin()) / micron, (die.yMax() - die.yMin()) / micron)
-    return block, ports, masters, size
+    return block, ports, unread, masters, size
 
 
 # --------------------------------------------------------------------
@@ -299,16 +308,21 @@ def platform_nominal(platform, corner):
     return None
 
 
-def check_liberty(views, corner, design, ports, clocks, platform):
-    name = f"feq_{corner}.lib"
+SETUP_TYPES = {"setup_rising", "setup_falling", "recovery_rising", "recovery_falling"}
+
+
+def check_liberty(views, mode, corner, design, ports, unread, clocks, platform):
+    name = f"feq_{mode}_{corner}.lib"
     root = read_liberty(views / name)
     if root is None:
         return None
     libraries = root.groups("library")
-    if len(libraries) != 1 or libraries[0].name != f"feq_{corner}":
-        fault(f"{name} holds libraries {[library.name for library in libraries]}, not feq_{corner}")
+    if len(libraries) != 1:
+        fault(f"{name} holds libraries {[library.name for library in libraries]}, not one")
         return None
     library = libraries[0]
+    if library.name != f"feq_{mode}_{corner}":
+        fault(f"{name} holds the library {library.name}, not feq_{mode}_{corner}")
     cells = library.groups("cell")
     if [cell.name for cell in cells] != [design]:
         fault(f"{name} holds cells {[cell.name for cell in cells]}, not {design}")
@@ -333,6 +347,21 @@ def check_liberty(views, corner, design, ports, clocks, platform):
     for clock in clocks:
         if clock in pins and pins[clock].attributes.get("clock") != "true":
             fault(f"{name} does not mark {clock} as a clock")
+
+    # A port that the mode holds has no arc, and every other input that
+    # reaches a cell has a setup or recovery arc, so that the chip times it.
+    held = MODES[mode]
+    for port, (signal, direction) in sorted(ports.items()):
+        if port not in pins or direction != "INPUT" or signal in ("POWER", "GROUND") or port in clocks:
+            continue
+        if port in unread or pins[port].attributes.get("clock") == "true":
+            continue
+        kinds = {timing.attributes.get("timing_type") for timing in pins[port].groups("timing")}
+        if port in held:
+            if kinds:
+                fault(f"{name} times {port}, which mode {mode} holds at {held[port]}")
+        elif not kinds & SETUP_TYPES:
+            fault(f"{name} has no setup arc from {port}")
 
     delays = clock_to_output(pins)
     if not delays:
@@ -480,20 +509,61 @@ def check_netlist(views, design, ports, masters):
 # SDC, SPEF and GDS
 # --------------------------------------------------------------------
 
-def check_sdc(views, ports):
+# Commands with their continuation lines joined, and the line each starts on
+def sdc_commands(path):
+    command = ""
+    start = 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not command:
+            start = number
+        if line.endswith("\\"):
+            command += line[:-1] + " "
+            continue
+        yield start, command + line
+        command = ""
+    if command:
+        yield start, command
+
+
+PORT_NAMES = re.compile(r"get_ports\s+(?:\{([^}]*)\}|([^\s\]]+))")
+
+
+def check_sdc(views, mode, ports):
+    name = f"feq_{mode}.sdc"
     clocks = []
-    for number, line in enumerate((views / "feq.sdc").read_text().splitlines(), 1):
-        words = line.split()
-        if words and words[0] == "source":
-            fault(f"feq.sdc line {number} sources another file, so it does not stand alone")
-        if words and words[0] == "create_clock":
-            match = re.search(r"get_ports\s+\{?([\w\[\]]+)", line)
+    held = {}
+    loose = []
+    for number, command in sdc_commands(views / name):
+        words = command.split()
+        if not words:
+            continue
+        if words[0] == "source":
+            fault(f"{name} line {number} sources another file, so it does not stand alone")
+        elif words[0] == "create_clock":
+            match = re.search(r"get_ports\s+\{?([\w\[\]]+)", command)
             if not match or match.group(1) not in ports:
-                fault(f"feq.sdc line {number} creates a clock on no port of the block")
+                fault(f"{name} line {number} creates a clock on no port of the block")
             else:
                 clocks.append(match.group(1))
+        elif words[0] == "set_case_analysis":
+            for braced, bare in PORT_NAMES.findall(command):
+                for port in (braced or bare).split():
+                    held[port] = words[1]
+        elif words[0] in ("set_input_delay", "set_output_delay") and "-reference_pin" not in words:
+            loose.append(number)
     if not clocks:
-        fault("feq.sdc creates no clock")
+        fault(f"{name} creates no clock")
+    if loose:
+        fault(f"{name} has {len(loose)} port delays without a reference pin, the first on line {loose[0]}")
+
+    wanted = MODES[mode]
+    for port in sorted(set(wanted) | set(held)):
+        if port not in held:
+            fault(f"{name} leaves {port} free, which mode {mode} holds at {wanted[port]}")
+        elif port not in wanted:
+            fault(f"{name} holds {port} at {held[port]}, which mode {mode} leaves free")
+        elif held[port] != wanted[port]:
+            fault(f"{name} holds {port} at {held[port]}, not at {wanted[port]}")
     return clocks
 
 
@@ -544,7 +614,7 @@ def main():
     if not arguments.odb.is_file():
         print(f"VIEWS FAIL: no database at {arguments.odb}")
         stop(1)
-    block, ports, masters, size = read_database(arguments.odb)
+    block, ports, unread, masters, size = read_database(arguments.odb)
     design = block.getName()
     if not ports:
         print(f"VIEWS FAIL: {arguments.odb} has no ports")
@@ -561,7 +631,10 @@ def main():
             present.append(view)
 
     square = check_keepout_database(block)
-    clocks = check_sdc(arguments.views, ports) if "feq.sdc" in present else []
+    clocks = {}
+    for mode in MODES:
+        if f"feq_{mode}.sdc" in present:
+            clocks[mode] = check_sdc(arguments.views, mode, ports)
     if "feq.gds" in present:
         check_gds(arguments.views)
     if "feq.lef" in present:
@@ -569,24 +642,28 @@ def main():
                   block.getDbUnitsPerMicron())
     if "feq.v" in present:
         check_netlist(arguments.views, design, ports, masters)
-    delays = {}
     for corner in CORNERS:
         if f"feq_{corner}.spef" in present:
             check_spef(arguments.views, corner, design)
-        if f"feq_{corner}.lib" in present:
-            delays[corner] = check_liberty(arguments.views, corner, design, ports, clocks,
-                                           arguments.platform)
+    for mode in MODES:
+        delays = {}
+        for corner in CORNERS:
+            if f"feq_{mode}_{corner}.lib" in present:
+                delays[corner] = check_liberty(arguments.views, mode, corner, design, ports, unread,
+                                               clocks.get(mode, []), arguments.platform)
 
-    # A fast model with the slow corner's clock-to-output delays would hide
-    # hold misses at the top, so every fast arc must be the shorter one.
-    if delays.get("SS") and delays.get("FF"):
-        for key in sorted(set(delays["SS"]) | set(delays["FF"])):
-            slow = delays["SS"].get(key)
-            fast = delays["FF"].get(key)
-            if slow is None or fast is None:
-                fault(f"{key[0]} has a clock-to-output arc from {key[1]} at one corner only")
-            elif fast >= slow:
-                fault(f"{key[0]} from {key[1]} is {fast:.1f} ps at FF, not below {slow:.1f} ps at SS")
+        # A fast model with the slow corner's clock-to-output delays would
+        # hide hold misses at the top, so every fast arc must be the
+        # shorter one.
+        if delays.get("SS") and delays.get("FF"):
+            for key in sorted(set(delays["SS"]) | set(delays["FF"])):
+                slow = delays["SS"].get(key)
+                fast = delays["FF"].get(key)
+                if slow is None or fast is None:
+                    fault(f"{key[0]} has a clock-to-output arc from {key[1]} at one corner only in mode {mode}")
+                elif fast >= slow:
+                    fault(f"{key[0]} from {key[1]} is {fast:.1f} ps at FF, not below {slow:.1f} ps at SS, "
+                          f"in mode {mode}")
 
     for view in present:
         print(f"{view:<16} {(arguments.views / view).stat().st_size:>12} bytes")

@@ -28,16 +28,28 @@ committed = "views/feq.lef"
 built     = "build/views/feq.lef"
 
 [[rebuilt]]
-committed = "views/feq_SS.lib"
-built     = "build/views/feq_SS.lib"
+committed = "views/feq_func.sdc"
+built     = "build/views/feq_func.sdc"
 
 [[rebuilt]]
-committed = "views/feq_FF.lib"
-built     = "build/views/feq_FF.lib"
+committed = "views/feq_shift.sdc"
+built     = "build/views/feq_shift.sdc"
 
 [[rebuilt]]
-committed = "views/feq.sdc"
-built     = "build/views/feq.sdc"
+committed = "views/feq_func_SS.lib"
+built     = "build/views/feq_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/feq_func_FF.lib"
+built     = "build/views/feq_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/feq_shift_SS.lib"
+built     = "build/views/feq_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/feq_shift_FF.lib"
+built     = "build/views/feq_shift_FF.lib"
 
 # ------------------------------------------------------------------
 # Modes
@@ -213,24 +225,33 @@ needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/flow/results/
 # views again where a flow script is newer than them.
 [[fault]]
 name    = "views_pins"
-build   = "python3 tests/faults/damage_views.py --views build/views --damaged build/own/fault/views; mv build/own/fault/views/feq_SS.lib build/own/fault/views/feq.lef build/views/"
+build   = "python3 tests/faults/damage_views.py --views build/views --damaged build/own/fault/views; mv build/own/fault/views/feq_func_SS.lib build/own/fault/views/feq.lef build/views/"
 command = "openroad -python scripts/check_views.py --odb build/flow/results/asap7/feq/base/6_final.odb --views build/views"
-says    = "feq_SS.lib does not list port fft_tvalid"
-needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/views/feq.gds", "build/views/feq.v", "build/views/feq_SS.lib", "build/views/feq_FF.lib", "build/views/feq_SS.spef", "build/views/feq_FF.spef", "build/views/feq.lef"]
+says    = "feq_func_SS.lib does not list port fft_tvalid"
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/views/feq.gds", "build/views/feq.lef", "build/views/feq.v", "build/views/feq_SS.spef", "build/views/feq_FF.spef", "build/views/feq_func.sdc", "build/views/feq_shift.sdc", "build/views/feq_func_SS.lib", "build/views/feq_func_FF.lib", "build/views/feq_shift_SS.lib", "build/views/feq_shift_FF.lib"]
 
 [[fault]]
 name    = "views_lef_1_0"
 build   = "rm build/views/feq.lef; gzip -dc tests/cases/views_1_0/feq.lef.gz > build/views/feq.lef"
 command = "openroad -python scripts/check_views.py --odb build/flow/results/asap7/feq/base/6_final.odb --views build/views"
 says    = "obstruction shapes on M4 in the keep-out"
-needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/views/feq.gds", "build/views/feq.v", "build/views/feq_SS.lib", "build/views/feq_FF.lib", "build/views/feq_SS.spef", "build/views/feq_FF.spef", "build/views/feq.lef"]
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/views/feq.gds", "build/views/feq.lef", "build/views/feq.v", "build/views/feq_SS.spef", "build/views/feq_FF.spef", "build/views/feq_func.sdc", "build/views/feq_shift.sdc", "build/views/feq_func_SS.lib", "build/views/feq_func_FF.lib", "build/views/feq_shift_SS.lib", "build/views/feq_shift_FF.lib"]
+
+# The SDC and slow model of release 1.2.1 were written from the flow's
+# own SDC, which leaves scan_en free and gives it no setup arc.
+[[fault]]
+name    = "views_1_2_1"
+build   = "rm build/views/feq_func.sdc build/views/feq_shift_SS.lib; gzip -dc tests/cases/views_1_2_1/feq.sdc.gz > build/views/feq_func.sdc; gzip -dc tests/cases/views_1_2_1/feq_SS.lib.gz > build/views/feq_shift_SS.lib"
+command = "openroad -python scripts/check_views.py --odb build/flow/results/asap7/feq/base/6_final.odb --views build/views"
+says    = "feq_shift_SS.lib has no setup arc from scan_en"
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/views/feq.gds", "build/views/feq.lef", "build/views/feq.v", "build/views/feq_SS.spef", "build/views/feq_FF.spef", "build/views/feq_func.sdc", "build/views/feq_shift.sdc", "build/views/feq_func_SS.lib", "build/views/feq_func_FF.lib", "build/views/feq_shift_SS.lib", "build/views/feq_shift_FF.lib"]
 
 [[fault]]
 name    = "views_keepout"
 build   = "odb=build/flow/results/asap7/feq/base/6_final.odb; FEQ_ODB=$odb FEQ_DAMAGED_ODB=$odb.damaged openroad -no_init -exit tests/faults/damage_keepout.tcl; mv $odb.damaged $odb"
 command = "openroad -python scripts/check_views.py --odb build/flow/results/asap7/feq/base/6_final.odb --views build/views"
 says    = "the database has a shape of VSS on M3 in the keep-out"
-needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/views/feq.gds", "build/views/feq.v", "build/views/feq_SS.lib", "build/views/feq_FF.lib", "build/views/feq_SS.spef", "build/views/feq_FF.spef", "build/views/feq.lef"]
+needs   = ["build/flow/results/asap7/feq/base/6_final.odb", "build/views/feq.gds", "build/views/feq.lef", "build/views/feq.v", "build/views/feq_SS.spef", "build/views/feq_FF.spef", "build/views/feq_func.sdc", "build/views/feq_shift.sdc", "build/views/feq_func_SS.lib", "build/views/feq_func_FF.lib", "build/views/feq_shift_SS.lib", "build/views/feq_shift_FF.lib"]
 
 # Power and the summary read the outputs of the own checks, which make
 # signoff writes after its sign-off run, so both faults wait for a release.

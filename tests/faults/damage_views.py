@@ -2,7 +2,7 @@
 # damage_views.py   Deliberate test damage for the view check
 # ====================================================================
 
-# The damaged folder links every view but two. Its slow Liberty loses
+# The damaged folder links every view but two. Its slow func model loses
 # the pin fft_tvalid and its LEF the pin irq, so check_views.py must fail
 # on both.
 import argparse
@@ -20,7 +20,7 @@ for view in sorted(arguments.views.glob("feq*")):
     link = arguments.damaged / view.name
     if link.exists() or link.is_symlink():
         link.unlink()
-    if view.name not in ("feq_SS.lib", "feq.lef"):
+    if view.name not in ("feq_func_SS.lib", "feq.lef"):
         link.symlink_to(view.resolve())
 
 
@@ -63,8 +63,8 @@ def without_lef_pin(lines, name):
     return kept
 
 
-liberty = (arguments.views / "feq_SS.lib").read_text().splitlines()
-(arguments.damaged / "feq_SS.lib").write_text("\n".join(without_liberty_pin(liberty, "fft_tvalid")) + "\n")
+liberty = (arguments.views / "feq_func_SS.lib").read_text().splitlines()
+(arguments.damaged / "feq_func_SS.lib").write_text("\n".join(without_liberty_pin(liberty, "fft_tvalid")) + "\n")
 
 lef = (arguments.views / "feq.lef").read_text().splitlines()
 (arguments.damaged / "feq.lef").write_text("\n".join(without_lef_pin(lef, "irq")) + "\n")

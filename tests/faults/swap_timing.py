@@ -1,9 +1,10 @@
 # ====================================================================
-# swap_timing.py   Model copy with one pin's timing groups swapped
+# swap_timing.py   Model copy with one pin's timing groups reversed
 # ====================================================================
 
-# The copy has the two timing groups of scan_en in the other order, as
-# write_timing_model sometimes emits them.
+# The copy has the timing groups of one pin in reverse order, as
+# write_timing_model sometimes emits those of a pin timed against both
+# clocks.
 import argparse
 import re
 import sys
@@ -32,10 +33,11 @@ for index in range(start, len(lines)):
         groups[-1][1] = index + 1
     if depth == 0:
         break
-if len(groups) != 2 or groups[0][1] != groups[1][0]:
-    sys.exit(f"swap_timing: pin {arguments.pin} has {len(groups)} timing groups, not two in a row")
+if len(groups) < 2 or any(before[1] != after[0] for before, after in zip(groups, groups[1:])):
+    sys.exit(f"swap_timing: pin {arguments.pin} has {len(groups)} timing groups, not two or more in a row")
 
-(first, middle), (_, end) = groups
-swapped = lines[:first] + lines[middle:end] + lines[first:middle] + lines[end:]
+first, end = groups[0][0], groups[-1][1]
+reversed_groups = [line for begin, stop in reversed(groups) for line in lines[begin:stop]]
+swapped = lines[:first] + reversed_groups + lines[end:]
 arguments.copy.write_text("\n".join(swapped))
-print(f"swap_timing: {arguments.copy.name}: groups at lines {first + 1} and {middle + 1} swapped")
+print(f"swap_timing: {arguments.copy.name}: {len(groups)} groups of {arguments.pin} from line {first + 1} reversed")

@@ -225,9 +225,9 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
 `make ci`:
 
 - `make model`: unit tests of the reference model.
-- `make views-order`: each committed Liberty model with the two timing
-  groups of `scan_en` swapped must return to the committed file through
-  the ordering step of `make views`.
+- `make views-order`: each committed Liberty model with the timing groups
+  of one pin reversed (`scan_en` in shift, `fft_tvalid` in func) must
+  return to the committed file through the ordering step of `make views`.
 - `make signoff-function`: `signoff run signoff/feq.toml --only
   lock,design,bench,coverage,mutants`, which includes 90% line and branch
   coverage over all bench runs.
@@ -250,14 +250,19 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
   ends with `OWN PASS`, `OWN OPEN` or `OWN FAIL` against `signoff/pending`.
   `make own-faults` shows each own check failing on a damaged input.
 - `make views` writes the hand-off views into `build/views`: GDS, LEF,
-  netlist, SDC, SPEF and Liberty at SS and FF (`doc/integration.rst`). It
-  checks their pins against the database, requires the keep-out free of
-  every shape below M5 in the LEF and in the database, and prints the
-  block's closest approach to the keep-out on M1 to M4. `make views-fault`
-  shows the check failing on damaged views, on the LEF of release 1.0 and
-  on a database with a wire in the keep-out. `make views-commit` copies the
-  LEF, both Liberty models and the SDC into `views/`, and every sign-off
-  run compares the committed files with a rebuild. The committed views of
+  netlist and SPEF at SS and FF, and for each mode (func and shift) an SDC
+  and Liberty models at SS and FF (`doc/integration.rst`). Each SDC is the
+  mode's sign-off SDC with its reference pins named, and each model is
+  written from it, so no setting of the flow's own SDC reaches the views.
+  The check compares their pins with the database, holds each mode's SDC
+  and models to its case analysis, requires the keep-out free of every
+  shape below M5 in the LEF and in the database, and prints the block's
+  closest approach to the keep-out on M1 to M4. `make views-fault` shows
+  the check failing on damaged views, on the LEF of release 1.0, on the
+  SDC and slow model of release 1.2.1 and on a database with a wire in the
+  keep-out. `make views-commit` copies the LEF, both SDC files and the four
+  models into `views/`, and every sign-off run compares the committed
+  files with a rebuild. The committed views of
   1.2 were written from run 15's routed database, and runs 16 and 17
   rebuilt them (`signoff` rebuilt, 4 of 4), so they serve 1.2.1 too.
 - `make power-budget` splits the power of the last `make check-power`
