@@ -38,7 +38,11 @@ subcarrier against 65%, `runs/power_partial.rst`). The verdicts and their
 lines are in `runs/release_1_2_1.rst` and `runs/release_1_2_1_signoff.txt`.
 The figures below come from run 17 unless a row says otherwise. The
 commits after 2ddeb62 add the clock structure work of section "Release
-1.2.1", which changes no default of the flow, documents and run records.
+1.2.1", which changes no default of the flow, documents and run records,
+and then the RTL, bench cases and view rules of release 1.3 (three RTL
+repairs, and an SDC and Liberty models for each signed-off mode), which
+are not signed off at this commit: their layout is run 20, and the
+committed views are still those of 1.2.1.
 
 Release 1.2.1 keeps the layout of release 1.2 and changes its shift-mode
 constraints, so that every register of `clk` and `pclk` is clocked in
