@@ -99,18 +99,15 @@ export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASA
 # 11.6 ps at a scan input, 10.8 ps at a D input and 18.4 ps at an SRAM input
 # to routing, and a chain neighbour on the same leaf meets hold by 13.2 ps
 # or more on its own (runs/clock_hold.rst). Setup is repaired to 10 ps at
-# the tree and at global route (hooks only, so the placement stays), and the
-# routed database gets a setup ECO (flow/eco_setup.tcl). FEQ_TREE_STITCH = 0
-# builds the layout of release 1.0.1: chains of placement, a 20 ps margin.
+# the tree and at global route (hooks only, so the placement stays).
+# FEQ_TREE_STITCH = 0 builds the layout of release 1.0.1: chains of
+# placement, a 20 ps margin.
 FEQ_TREE_STITCH ?= 1
 export FEQ_TREE_STITCH
 ifeq ($(FEQ_TREE_STITCH),1)
 export HOLD_SLACK_MARGIN         = 15
 export FEQ_SRAM_HOLD_UNCERTAINTY = 16
 export FEQ_SETUP_MARGIN          = 10
-export POST_DENSITY_FILL_TCL     = $(FEQ_FLOW)/eco_setup.tcl
-export FEQ_ECO_SETUP_MARGIN      = 12
-export FEQ_ECO_HOLD_LIMIT        = 9
 else
 export HOLD_SLACK_MARGIN         = 20
 export FEQ_SRAM_HOLD_UNCERTAINTY =
