@@ -8,17 +8,19 @@ Mitchell-FEQ integration notes
 
 ``feq`` is the Mitchell-FEQ equalizer and soft demapper, delivered as one
 flat ASAP7 hard macro. Its datapath runs on ``clk`` at 889 ps and its APB
-slave on ``pclk`` at 10 ns. Each figure below names its run. The hand-off
-views are those of releases 1.2 and 1.2.1, which ``make views`` wrote from
-the routed database of run 15 and which runs 16 and 17 rebuilt. Run 17 is
-the release run of 1.2.1 (frozen RTL 406b3b3, clean checkout of 2ddeb62),
-whose sign-off passed and whose layout equals run 16's
-(``runs/release_1_2_1.rst``). The clocks, scan chains, supply drop, LEF and
-open items are those of run 17, which repeats run 16's figures. Outline,
-pins and macros are those of run
-9, the release run of 1.0, and of run 6, whose macros and pins were placed
-by the same scripts: release 1.2 keeps its floorplan, pins and placement
-(run 13 repeated run 10's placement, which repeats run 9's). Section 6
+slave on ``pclk`` at 10 ns. Each figure below names its run. The
+committed hand-off views are those of release 1.3, which ``make views``
+wrote from the routed database of run 20 (``runs/release_1_3.rst``). Run
+20 lays out the RTL of 1.3 and has not passed sign-off, because one port
+register of ``clk`` has its clock 46.6 ps after the mean arrival at SS
+against the 44.45 ps of section 4, so release 1.2.1 (commit 2ddeb62) stays
+the signed-off release, with its own views in its checkout. The port
+interface of the views is that of 1.2.1. The clocks, scan chains, supply
+drop and open items below are those of run 17, the release run of 1.2.1
+(frozen RTL 406b3b3, clean checkout of 2ddeb62), whose layout equals run
+16's (``runs/release_1_2_1.rst``). Outline, pins and macros are those of
+run 9, the release run of 1.0, and of run 6, whose macros and pins were
+placed by the same scripts, and release 1.3 keeps them. Section 6
 lists what is still open.
 
 1. Block

@@ -6,7 +6,63 @@
 Mitchell-FEQ release notes
 ==========================
 
-1. Release 1.2.1
+1. Release 1.3
+==============
+
+Release 1.3 repairs three faults of the RTL and the hand-off views, and
+lays the block out again with the outline, pins, macros and keep-out of
+1.2.1. It is not signed off. Its layout, run 20, fails sign-off on the
+clock arrival of one port register, and release 1.2.1 (commit 2ddeb62)
+stays the signed-off release. The changes are listed below with the bench cases that failed on
+1.2.1 and pass on 1.3.
+
+.. table:: Changes in release 1.3
+
+   ===================================  ==================================================  =============================
+   Change                               Fault in 1.2.1                                      Failing test
+   ===================================  ==================================================  =============================
+   Each event toggle flips again only   Two events of one kind less than about 11 ``clk``   Bench runs ``framing`` and
+   once ``pclk`` has returned it, and   cycles apart flipped the toggle twice between two   ``tables``: pairs of first
+   events meanwhile are held pending    ``pclk`` samples, so neither reached ``ERROR``      beats, of cut tables and of
+                                                                                            discarded tables
+   The APB side tracks the toggles      Events up to about 28 ``clk`` cycles after          Bench runs ``resets`` and
+   only while either side is in reset   ``rst_n`` rose, or 6 ns after the APB side left     ``framing``: events after
+                                        reset, were taken into the reference and lost       each release
+   A first table word with              Such a table of 512 words was loaded as well        Bench run ``tables``
+   ``tbl_tlast`` is a malformed table   formed
+   Hand-off SDC and Liberty models of   The views were written from the flow's SDC, so      ``make views-fault``, fault
+   each signed-off mode                 ``scan_en`` had hold arcs alone and no setup was    ``views_1_2_1``
+                                        timed from it in any mode
+   ===================================  ==================================================  =============================
+
+The new bench cases run after the final checks of three runs, so the
+stimulus and the figures of every run before them, and the power runs as a
+whole, are unchanged. The event crossing has a new synchronizer
+(``u_core_regs.u_sync_taken``), listed with the others in
+``signoff/feq.toml``, and run ``resets`` starts each reset alone and both,
+at 40 ns, in 45 one-cycle steps across it. The views are now an SDC and
+slow and fast models for each of the modes ``func`` and ``shift``
+(``doc/integration.rst`` section 5).
+
+Run 20 laid out the RTL of 1.3 from a clean checkout
+(``runs/release_1_3.rst``). Its sign-off fails on one item of ``clocks``,
+given below, and every other check passed.
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/SS/clk: 0.046617 ns (at most 0.04445),
+         u_front/u_constants/term_restart$_SDFF_PP0_/CLK at 0.3774, mean 0.3307;
+         1 of 262 port registers over
+
+The register hangs on a clock leaf below four split buffers in series,
+which the flow's clock fix put there. The fix is a scripted ECO on the
+routed database that speeds that branch, then the views, a sign-off and
+the release run. The setup ECO of 1.2 swapped no cell on run 20 (setup
+at SS +14.29 ps against its 12 ps margin), so the flow leaves it out
+(``flow/eco_setup.tcl`` stays in the tree).
+
+2. Release 1.2.1
 ================
 
 Release 1.2.1 keeps the layout of release 1.2 and repairs the timing
@@ -68,7 +124,7 @@ Standard-cell power of run 17 at TT equals that of run 16: full 37.643 mW,
 (8.5%), the SRAMs apart. The partial-load row stays in ``signoff/pending``
 with these figures, and release 1.2.1 is not counted as an attempt on it.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 recovers area and power on the frozen RTL (406b3b3) with the
@@ -138,7 +194,7 @@ The partial-load row stays in ``signoff/pending`` with the figures of run
 checkout of 881c93e and missed setup by 9.3 ps, and run 15 tried the ECOs
 on its routed database (``runs/clock_hold.rst``, sections 15 and 16).
 
-3. Release 1.0.1
+4. Release 1.0.1
 ================
 
 Release 1.0.1 changes the hand-off views of release 1.0 and nothing else.
@@ -180,14 +236,14 @@ verdicts are given below.
    OWN OPEN (power_partial_ratio pending)
    SIGNOFF PASS feq: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Every figure of 1.0 in section 5 stands for 1.0.1. The commits after
-6a32ff9 add the 1.2 flow behind its switch (section 2), the project's own
+Every figure of 1.0 in section 6 stands for 1.0.1. The commits after
+6a32ff9 add the 1.2 flow behind its switch (section 3), the project's own
 faults, which the sign-off plants in copies of the build, the hold and
 clock census, documents, run records and power measurements. Release 1.0 stays buildable from its own checkout
 of 70a33a1, where a clean rebuild can fail ``rebuilt`` on the order of the
 ``scan_en`` groups alone.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is the frozen RTL of commit 406b3b3 implemented as one flat
@@ -224,7 +280,7 @@ its parts.
    Run records                      ``runs/``
    ===============================  ==================================================
 
-5. Sign-off of release 1.0
+6. Sign-off of release 1.0
 ==========================
 
 The verdicts of run 9 are given below: the sign-off of ``make signoff``
@@ -241,12 +297,14 @@ figures in the README and in ``runs/signoff.csv``. Setup at SS is +1.4 ps
 and hold at FF +4.5 ps, both with 5% OCV on extracted parasitics. The
 views that run 9 rebuilt equal the committed ones byte for byte.
 
-6. Open items
+7. Open items
 =============
 
 One target of the specification is missed. It is listed below with the
 figures of run 17. Three clock targets set for the next release are also
-missed (section 1): register skew, mean clock arrival and clock tree power.
+missed (section 2): register skew, mean clock arrival and clock tree power.
+Release 1.3 is not signed off, because one port register of run 20 misses
+its clock window (section 1).
 
 .. table:: Open items of release 1.2.1
 
@@ -259,7 +317,7 @@ missed (section 1): register skew, mean clock arrival and clock tree power.
                                                                        (``runs/power_partial.rst``)
    ==================================  ==============================  ==================================================
 
-7. Rebuilding
+8. Rebuilding
 =============
 
 The macro rebuilds from a clean checkout with the installed tools that the

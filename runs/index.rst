@@ -34,6 +34,7 @@ uncertainty, ideal clocks before the tree. Hold is before any hold repair.
    17    GDS, release run 1.2.1          406b3b3       +13.6     0       +4.8 (FF)    0         0      10,514     ``release_1_2_1.rst``
    18    Tree, trials, stopped           406b3b3       n/a       n/a     n/a          n/a       n/a    n/a        ``clock_structure.rst``
    19    Global route, stopped           406b3b3       -7.65 **  -48     +14.8 (FF)   0         n/a    10,382 **  ``clock_structure.rst``
+   20    GDS, sign-off fails (clocks)    0572762       +14.3     0       +4.0 (SS)    0         0      10,520     ``release_1_3.rst``
    ====  ==============================  ============  ========  ======  ===========  ========  =====  =========  ==========================
 
 \* Standard-cell area of the synthesized netlist, before scan swap, repair and
@@ -80,3 +81,9 @@ sizes and a prototype trunk), each stopped after the tree with a placement
 estimate. Run 19 took the placement of run 16 through the tree and global
 route at 4 threads twice, with the leaf buffers below the gates taken to
 BUFx6f and to BUFx8 (``FEQ_LEAF_MASTER``); its row gives the BUFx6f run.
+
+Run 20 laid out the RTL of 1.3 (commit 0572762, with the three repairs)
+with the flow of 1.2.1 from a clean checkout at 8 threads, and its checks
+ran in a clean clone of d3080de with its build. Its sign-off fails on one
+port register's clock arrival (46.6 ps from the mean against 44.45 ps),
+and every other check passed.

@@ -36,13 +36,20 @@ checks gave `OWN OPEN (power_partial_ratio pending)`, because the
 partial-load power target is missed (75.9% of full load at 4 bits a
 subcarrier against 65%, `runs/power_partial.rst`). The verdicts and their
 lines are in `runs/release_1_2_1.rst` and `runs/release_1_2_1_signoff.txt`.
-The figures below come from run 17 unless a row says otherwise. The
-commits after 2ddeb62 add the clock structure work of section "Release
-1.2.1", which changes no default of the flow, documents and run records,
-and then the RTL, bench cases and view rules of release 1.3 (three RTL
-repairs, and an SDC and Liberty models for each signed-off mode), which
-are not signed off at this commit: their layout is run 20, and the
-committed views are still those of 1.2.1.
+The figures below come from run 17 unless a row says otherwise.
+
+**Release 1.3 is laid out and not signed off.** Main carries the RTL,
+bench cases, view rules and views of release 1.3 (section "Release 1.3"):
+three RTL repairs, each named in its commit with the bench case that
+failed on 1.2.1, and an SDC and Liberty models for each signed-off mode.
+Run 20 laid that RTL out from a clean checkout (`runs/release_1_3.rst`),
+and `signoff run signoff/feq.toml --record` on a clean checkout of
+d3080de with run 20's build gave `SIGNOFF FAIL`: every check passed but
+`clocks`, where one port register of `clk`
+(`u_front/u_constants/term_restart`) has its clock 46.6 ps after the mean
+arrival at SS against 44.45 ps. The committed views are those of run 20.
+The fix is an ECO of that register's clock on the routed database, which
+is not done, so `signoff run --release` has not been run on 1.3.
 
 Release 1.2.1 keeps the layout of release 1.2 and changes its shift-mode
 constraints, so that every register of `clk` and `pclk` is clocked in
@@ -113,6 +120,56 @@ timing.
 | Mutants caught | 85%, 70% of control | 90%, 90% | `signoff` mutants |
 | Committed views against a rebuild | equal | 4 of 4 | `signoff` rebuilt |
 | Project faults planted by `signoff` | each caught | 14 of 14, 16 of 16 at the release run | `signoff` faults |
+
+## Release 1.3
+
+Release 1.3 mends three faults of the RTL of 1.2.1 against the
+specification and the hand-off views, and lays the block out again with
+the outline, pins, macros and keep-out of 1.2.1. Each RTL repair is named
+in its commit with the bench case that failed on 1.2.1.
+
+- Two error events of one kind less than about 11 `clk` cycles apart
+  flipped their toggle twice between two `pclk` samples, so neither
+  reached `ERROR`. The `pclk` side now returns the toggle that it has
+  taken through a new two-flop synchronizer, a toggle flips again only
+  once its return matches, and events meanwhile are held pending (bench
+  runs `framing` and `tables`, pairs of first beats, cut tables and
+  discarded tables).
+- The APB side took the toggles as its reference for three `pclk` cycles
+  after either reset, so events just after a release were lost. It now
+  tracks them only while either side is in reset (runs `resets` and
+  `framing`).
+- A first table word with `tbl_tlast` started a table that was then
+  loaded as well formed. It is now a malformed table of its own (run
+  `tables`).
+- The hand-off SDC was the flow's own, with `scan_en` free and a setup
+  false path from it, and both Liberty models were written from it, so
+  no setup from `scan_en` was timed in any mode. `make views` now writes
+  an SDC and SS and FF models for each of `func` and `shift` from the
+  sign-off constraints (`doc/integration.rst` section 5, fault
+  `views_1_2_1`).
+
+The new bench cases run after the final checks of runs `framing`,
+`tables` and `resets`, so every run's stimulus before them and the power
+runs are unchanged. Run `resets` also starts each reset alone and both,
+at 40 ns, in 45 one-cycle steps across the event crossing.
+
+Run 20 laid the RTL of 1.3 out with the flow of 1.2.1 from a clean
+checkout (`runs/release_1_3.rst`). Routing closed with no router marker,
+and the setup ECO of 1.2 found setup at SS at +14.29 ps, above its 12 ps
+margin, and swapped nothing, so the flow now leaves it out. Its sign-off
+fails on one item of `clocks`: the port register
+`u_front/u_constants/term_restart` of `clk` has its clock at 377.4 ps
+against a mean of 330.7 ps, 46.6 ps against the 44.45 ps that the port
+budgets allow. It hangs on a leaf below four clock split buffers that the
+flow's clock fix (`flow/clock_fix.tcl`) put in series. The fix is a
+scripted ECO on the routed database that speeds that branch, followed by
+the views, a sign-off and the release run; none of it is done. The bench
+cases, the crossings (8 of 8, the new synchronizer among them), the
+committed views (`rebuilt`, 7 of 7), setup (+14.3 ps at SS), hold (+4.0
+ps), DRC, LVS and `faults` (15 of 15) passed on run 20 as listed in
+`runs/release_1_3.rst`, and the own checks gave `OWN OPEN
+(power_partial_ratio pending)`, with partial load at 76.3% of full load.
 
 ## Release 1.2.1
 
@@ -266,9 +323,9 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
   SDC and slow model of release 1.2.1 and on a database with a wire in the
   keep-out. `make views-commit` copies the LEF, both SDC files and the four
   models into `views/`, and every sign-off run compares the committed
-  files with a rebuild. The committed views of
-  1.2 were written from run 15's routed database, and runs 16 and 17
-  rebuilt them (`signoff` rebuilt, 4 of 4), so they serve 1.2.1 too.
+  files with a rebuild. The committed views were written from run 20's
+  routed database, and its sign-off rebuilt them (`signoff` rebuilt, 7 of
+  7). Those of 1.2.1 are in its own checkout.
 - `make power-budget` splits the power of the last `make check-power`
   run by cell, unit, clock branch and gate, with the enable duty of every
   clock gate, and `make power-nopilot` measures the burst without pilots
@@ -287,20 +344,20 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
   two RTL patches that the bench must catch and a damaged build for each
   own check that `make signoff` runs. The power and summary faults read
   the outputs of the own checks and run only with `--release`.
-- The flow of 1.2 ends with a setup ECO in the density-fill stage
-  (`flow/eco_setup.tcl`): while setup at SS is under 12 ps with
-  extracted parasitics, the cell with the largest delay on the worst path
-  takes its SLVT twin of the same size and pins, and a swap that takes
-  hold at FF under 9 ps is undone. The swaps are listed in
-  `6_0_eco_swaps.txt` among the flow's reports and are made on the routed
-  database in a session of their own (`flow/eco_apply.tcl`), so that no
-  wire changes.
+- Two ECO scripts stay in the tree outside the build and CI. The setup
+  ECO of 1.2 (`flow/eco_setup.tcl`, `flow/eco_apply.tcl`) swaps cells of
+  the worst paths to their SLVT twins on the routed database while setup
+  at SS is under 12 ps. It runs as the density-fill hook of the flow at
+  commit 2ddeb62 (release 1.2.1). Run 20 met setup by 14.29 ps at that
+  stage, so it swapped nothing, and the flow leaves it out since 20c18d6.
+  `make eco` (`flow/eco.tcl`), the clock and hold ECO tried on run 4,
+  runs at commit 07efb77 and never completed (`runs/first_route.rst`).
 - `FEQ_LEAF_MASTER=BUFx6f_ASAP7_75t_L` takes the leaf buffers below the
   gates to that master after the tree (run 19). It is off by default, and
   its layout does not match the committed views.
 - `FEQ_TREE_STITCH=0` builds the flow of 1.0.1: chains along placement,
-  hold to 20 ps, no setup margin and no ECO. Its layout does not match
-  the committed views of 1.2.
+  hold to 20 ps and no setup margin. Its layout does not match the
+  committed views.
 - `FLOW_VARIANT=NAME` keeps a second layout beside the main one.
 
 ## Open items
@@ -359,10 +416,24 @@ figure and cause. Open at this commit:
     wait for the upper macro, which is ready only at the last word. A probe
     over all twelve bench runs measured at least 282 cycles from the last
     word to the solve.
-  - The APB `core_done` guard (`rtl/feq_apb.sv:219`) changes only `prdata`
+  - The APB `core_done` guard (`rtl/feq_apb.sv:220`) changes only `prdata`
     on an access that ends with `pslverr` because a core reset and the
     acknowledge reach `pclk` in the same cycle. APB leaves read data
     undefined on an error, so no test from the specification can see it.
+- The directed cases of 1.3 ignore the LLR output, and they check the
+  error events, counters and status that they target, not the data.
+- The `clk` side sees the release of `presetn` through a two-flop
+  synchronizer, so an event raised in the 2 or 3 `clk` cycles after the
+  APB side has left reset is dropped like one raised during the reset. A
+  beat takes longer than that to raise an event, so no bench case raises
+  one inside that window, and run `framing` requires `ERROR` only for
+  beats that arrive after the APB side has left reset.
+- The `ERROR` bounds of interface section 5 (5 and 9 `pclk` cycles) add
+  one edge for each synchronizer to what RTL simulation shows (4 and 6),
+  because simulation cannot show a synchronizer's extra cycle.
+- The hand-off SDC places each port delay on a register chosen at SS and
+  FF together, while sign-off chooses one for each corner, so the two can
+  differ by a few ps on a port (4 ps on `scan_en` on a trial database).
 - Signoff runs at most twelve bench runs, and all twelve are used. The
   all-4-bit partial run (`partial4`) is simulated by the power check only,
   and new stimulus is appended to existing runs.
