@@ -149,6 +149,16 @@ export FEQ_ROUTE_SETUP_LIMIT = -40
 export FEQ_ROUTE_HOLD_LIMIT  = -5
 
 # --------------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------------
+
+# A port register may lie 44.4 ps (5% of the period) from the mean clock
+# arrival. One that routing leaves more than 40 ps late gets SLVT twins of
+# the clock buffers above it on the routed database.
+export POST_DENSITY_FILL_TCL = $(FEQ_FLOW)/eco_port_skew.tcl
+export FEQ_ECO_PORT_SKEW     = 40
+
+# --------------------------------------------------------------------
 # Final report
 # --------------------------------------------------------------------
 
