@@ -35,6 +35,7 @@ uncertainty, ideal clocks before the tree. Hold is before any hold repair.
    18    Tree, trials, stopped           406b3b3       n/a       n/a     n/a          n/a       n/a    n/a        ``clock_structure.rst``
    19    Global route, stopped           406b3b3       -7.65 **  -48     +14.8 (FF)   0         n/a    10,382 **  ``clock_structure.rst``
    20    GDS, sign-off fails (clocks)    0572762       +14.3     0       +4.0 (SS)    0         0      10,520     ``release_1_3.rst``
+   21    GDS, release run 1.3            0572762       +14.3     0       +4.1 (SS)    0         0      10,520     ``release_1_3.rst``
    ====  ==============================  ============  ========  ======  ===========  ========  =====  =========  ==========================
 
 \* Standard-cell area of the synthesized netlist, before scan swap, repair and
@@ -87,3 +88,9 @@ with the flow of 1.2.1 from a clean checkout at 8 threads, and its checks
 ran in a clean clone of d3080de with its build. Its sign-off fails on one
 port register's clock arrival (46.6 ps from the mean against 44.45 ps),
 and every other check passed.
+
+Run 21 took a copy of run 20's build and reran the density-fill stage,
+the final report and the GDS with the port skew ECO of 4df8354, which
+swapped two clock buffers to their SLVT twins and brought that register to
+39.3 ps. ``make signoff`` then ran in a clean clone of 17a405b with that
+build, followed by the release run (``release_1_3.rst``).

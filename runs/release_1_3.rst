@@ -1,50 +1,65 @@
 .. ====================================================================
-.. release_1_3.rst   Run 20, the layout of release 1.3
+.. release_1_3.rst   Runs 20 and 21, the layout of release 1.3
 .. ====================================================================
 
-============================
-Run 20, layout of release 1.3
-============================
+=====================================
+Runs 20 and 21, layout of release 1.3
+=====================================
 
 Run 20 lays out the RTL of release 1.3, which mends three faults of 1.2.1
 found by new bench cases, and its views are written for each signed-off
-mode. Its sign-off fails on one port register's clock arrival, so 1.3 is
-not signed off. It ran in two checkouts.
+mode. Its sign-off failed on one port register's clock arrival. Run 21
+takes run 20's routed database through a new ECO stage that swaps two
+clock buffers to their SLVT twins, and passes sign-off. Release 1.3 is
+signed off on run 21 at commit 17a405b.
 
-* The flow. The repository at d556b11 with the RTL and crossing entry of
-  1.3 was cloned afresh into an empty build folder, and ``make signoff``
-  ran in it at 8 threads. It was stopped after the flow, because that
-  checkout still held the views of 1.2.1 and their rules. Its ``rtl/``,
-  ``constraints/``, ``scripts/``, ``design.json`` and flow rules equal
-  those of d3080de, whose flow leaves out the setup ECO hook. That hook
-  swapped no cell in this run, and its stage's database (``6_1_fill.odb``)
-  is byte-equal to ``5_route.odb``, as the stage without the hook makes it.
-* The checks. ``make views`` of 20c18d6 wrote the views of the routed
-  database, and they were committed as d3080de. A clean clone of d3080de
-  was given run 20's build folder, with the flow's files touched so that
-  ``make final`` found every stage up to date, and the views just written.
-  The own checks and ``signoff run signoff/feq.toml -D variant=base -j 8
-  --record`` then ran side by side. ``signoff run --release`` was not run.
+The runs used three checkouts and one build folder.
+
+* Run 20, the flow. The repository at d556b11 with the RTL and crossing
+  entry of 1.3 was cloned afresh into an empty build folder, and ``make
+  signoff`` ran in it at 8 threads. It was stopped after the flow, because
+  that checkout still held the views of 1.2.1 and their rules. Its
+  ``rtl/``, ``constraints/``, ``scripts/``, ``design.json`` and flow rules
+  up to routing equal those of 17a405b. Its density-fill stage ran the
+  setup ECO of 1.2, which swapped no cell, so its ``6_1_fill.odb`` is
+  byte-equal to ``5_route.odb`` (md5 6035112e08b177e3bf1a0af3ac314127).
+  The sign-off of run 20 ran in a clean clone of d3080de with that build.
+* Run 21, the ECO. A copy of run 20's build folder was given to main at
+  4df8354, whose density-fill stage runs ``flow/eco_port_skew.tcl``, and
+  ``make redo-final`` reran the density-fill stage, the final report and
+  the GDS (14 minutes). ``make views`` then wrote the views, which were
+  committed as 17a405b.
+* Run 21, the sign-off. A clean clone of 17a405b was given that build
+  folder, with every tracked file dated before the flow's results so that
+  ``make`` took the flow's stages as up to date, and without the views.
+  ``make signoff`` then found the flow's stages up to date, merged the
+  GDS again from the same DEF, wrote the views, and ran ``signoff run
+  signoff/feq.toml -D variant=base -j 8 --record`` and the own checks.
+  ``signoff run --release`` followed on the same clone.
 
 1. Verdicts
 ===========
 
-The two verdicts are given below. Every line of each check is in
+The verdicts of run 21 are given below. Every line of the sign-off is in
 ``release_1_3_signoff.txt``.
 
 .. code-block:: text
 
-   signoff run --record:
-   PASS  rebuilt      7 of 7 items passed, 2 s
-   PASS  slack        36 of 36 items passed, 378 s
-   PASS  crossings    8 of 8 items passed, 415 s
-   PASS  bench        16 of 16 items passed, 706 s
-   FAIL  clocks       15 of 16 items passed, 1033 s
-   PASS  faults       15 of 15 items passed, 531 s
-   SIGNOFF FAIL feq (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, levels, record
+   make signoff, signoff run --record:
+   PASS  clocks       16 of 16 items passed, 827 s
+   PASS  faults       15 of 15 items passed, 492 s
+   SIGNOFF PASS feq: 30 passed; not applicable: frozen, antenna, levels, record
 
-   own checks:
+   make signoff, own checks:
    OWN OPEN (power_partial_ratio pending)
+
+   signoff run --release:
+   PASS  faults       17 of 17 items passed, 800 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS feq: 31 passed; not applicable: frozen, antenna, levels
+
+Run 20 gave ``SIGNOFF FAIL feq (not signed off): 29 passed; failed:
+clocks`` on the layout before the ECO.
 
 2. RTL
 ======
@@ -85,12 +100,12 @@ only while either side is in reset. The loader pops a first word with
 3. Layout
 =========
 
-The flow is that of 1.2.1: scan chains restitched along the tree after the
-clock fix, hold repaired to 15 ps and setup to 10 ps at the tree and at
-global route. The stage reports give the flow's own worst slack below,
-setup at SS and hold at FF with 5% derates.
+The flow is that of 1.2.1 up to routing: scan chains restitched along the
+tree after the clock fix, hold repaired to 15 ps and setup to 10 ps at the
+tree and at global route. The stage reports give the flow's own worst
+slack below, setup at SS and hold at FF with 5% derates.
 
-.. table:: Worst slack of run 20 by stage, flow's own timing
+.. table:: Worst slack of runs 20 and 21 by stage, flow's own timing
 
    ===============================  ==========  ==========
    Stage                            Setup, SS   Hold, FF
@@ -98,6 +113,7 @@ setup at SS and hold at FF with 5% derates.
    Tree, after repair               +5.64 ps    +9.18 ps
    Global route, after repair       -6.06 ps    +15.00 ps
    Routed, extracted (ECO stage)    +14.29 ps   +6.51 ps
+   After the port skew ECO          +14.29 ps   +6.51 ps
    ===============================  ==========  ==========
 
 Repair after the tree left 440 setup endpoints partly repaired and added
@@ -105,20 +121,19 @@ Repair after the tree left 440 setup endpoints partly repaired and added
 routing found 22,415 violations after its first pass, 2,583 after the
 second and 1,755 after the third, and ended with none after 2 hours 58
 minutes at 26.3 GB. The setup ECO of 1.2 found setup above its 12 ps margin
-and swapped nothing, so ``6_1_fill.odb`` is byte-equal to ``5_route.odb``
-(md5 6035112e08b177e3bf1a0af3ac314127 for both), and the flow leaves the
-ECO out since 20c18d6.
+and swapped nothing, so the flow leaves it out since 20c18d6.
 
-4. The port-register miss
-=========================
+4. The port-register miss and the ECO
+=====================================
 
 Sign-off's ``clocks`` check holds every port register within 5% of the
 period (44.45 ps) of its clock's mean register arrival, because the port
-budgets count from that mean. One of the 262 port registers of ``clk``
-misses it at SS in func, given below from the sign-off log.
+budgets count from that mean. On run 20 one of the 262 port registers of
+``clk`` missed it at SS in func.
 
 .. code-block:: text
 
+   run 20:
    FAIL  clocks       15 of 16 items passed, 1033 s
          fail port_skew/func/SS/clk: 0.046617 ns (at most 0.04445),
          u_front/u_constants/term_restart$_SDFF_PP0_/CLK at 0.3774, mean 0.3307;
@@ -127,77 +142,117 @@ misses it at SS in func, given below from the sign-off log.
 The register's clock leaf (``clkbuf_leaf_14_clk_regs``, with
 ``term_valid`` and one dummy load) hangs below four clock split buffers in
 series (``clock_split_buffer_80``, ``76``, ``51`` and ``31``), which the
-clock fix of ``flow/clock_fix.tcl`` inserted after the tree (OpenSTA at
-SS with run 20's SPEF, read with ``report_checks -format
-full_clock_expanded``). The fix is a scripted ECO stage on the routed database
-that shortens or speeds that branch (threshold twins of the split buffers
-and the leaf keep the wires as they are), followed by ``make views``, a
-sign-off run with ``--record`` and the release run. It is not done.
+clock fix of ``flow/clock_fix.tcl`` inserted after the tree. Each of them
+is a ``BUFx16f_ASAP7_75t_L`` with 28 to 43 ps of delay at SS.
+
+The density-fill stage now runs ``flow/eco_port_skew.tcl``. On the
+extracted routed database it takes the nearest LVT or RVT clock buffer
+above the latest port register to its SLVT twin while that register is
+more than 40 ps from the mean, and undoes a swap that leaves the port skew
+no better or lowers the worst setup or hold slack of a corner in the
+flow's timer. A twin has the same size and pins, so no wire changes, and
+the swaps are made by ``flow/eco_apply.tcl`` on ``5_route.odb`` read
+afresh. The stage's log of run 21 is given below.
+
+.. code-block:: text
+
+   ECO: port skew 46.62 ps at slow (u_front/u_constants/term_restart$_SDFF_PP0_) before the swap
+   ECO: clkbuf_leaf_14_clk_regs BUFx16f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_SL, port skew 46.62 -> 43.04 ps
+   ECO: clock_split_buffer_31 BUFx16f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_SL, port skew 43.04 -> 39.30 ps
+   eco_apply: 2 cells swapped
+
+The sign-off figures that the swaps moved are given below.
+
+.. table:: Sign-off before and after the ECO
+
+   ==========================================  ==================  ==================
+   Figure                                      Run 20              Run 21
+   ==========================================  ==================  ==================
+   ``term_restart`` from the mean, SS          46.6 ps, **fails**  39.3 ps
+   ``term_restart`` from the mean, TT          38.5 ps             33.8 ps
+   ``term_restart`` from the mean, FF          33.7 ps             31.0 ps
+   Mean register arrival of ``clk``, SS        330.73 ps           330.73 ps
+   Setup, func, SS                             +14.3 ps            +14.3 ps
+   Hold, func and shift, SS                    +4.0 ps             +4.1 ps
+   Hold, func and shift, FF                    +5.7 ps             +4.3 ps
+   Clock pin slew at TT                        43.6 ps             43.6 ps
+   Total power, workload, TT                   86.974 mW           86.980 mW
+   ==========================================  ==================  ==================
+
+Hold at FF fell by 1.4 ps on the same path, from ``tbl_tuser[4]`` into
+``u_front/u_tbl_in/push_data[69]``, although the flow's timer showed no
+change. Sign-off counts an input's delay from the register whose clock
+arrives at the mean, chosen at each corner. At FF the swaps moved the mean
+by 0.002 ps and the choice from ``u_back/u_output/g_entry[1].stored[30]``
+(184.7 ps, early) to ``u_front/u_estimator/r_low_low[1]`` (183.3 ps), so
+the input's data starts 1.4 ps earlier. Its hold margin is still above
+zero.
 
 5. Time and memory
 ==================
 
-The flow took 4 hours 47 minutes at 8 threads, against 2 hours 35 minutes
-in run 17. The steps are split below from the flow's logs. The tree and
-global route ran beside other jobs of up to 8 threads in all on the 15
-cores, and detailed routing ran alone.
+The flow of run 20 took 4 hours 47 minutes at 8 threads, against 2 hours
+35 minutes in run 17. The tree and global route ran beside other jobs of
+up to 8 threads in all on the 15 cores, and detailed routing ran alone.
+The steps are split below from the flow's logs.
 
-.. table:: Steps of run 20
+.. table:: Steps of runs 20 and 21
 
-   ==============================  ==========  ================
-   Step                            Time        Peak memory
-   ==============================  ==========  ================
-   Synthesis                       6 min       0.8 GB
-   Floorplan and placement         12 min      2.2 GB
-   Clock tree and its repair       62 min      2.0 GB
-   Global route and repair         20 min      2.8 GB
-   Detailed route, 8 threads       178 min     26.3 GB
-   Fill, final report and GDS      9 min       3.6 GB
-   Views, 2 threads                12 min
-   ``signoff run --record``        40 min
-   Own checks                      38 min
-   ==============================  ==========  ================
+   ==============================  =======  ==========  ================
+   Step                            Run      Time        Peak memory
+   ==============================  =======  ==========  ================
+   Synthesis                       20       6 min       0.8 GB
+   Floorplan and placement         20       12 min      2.2 GB
+   Clock tree and its repair       20       62 min      2.0 GB
+   Global route and repair         20       20 min      2.8 GB
+   Detailed route, 8 threads       20       178 min     26.3 GB
+   Port skew ECO                   21       4 min       2.5 GB
+   Final report and GDS            21       10 min      3.7 GB
+   Views, 2 threads                21       14 min
+   ``signoff run --record``        21       38 min
+   Own checks                      21       38 min
+   ``signoff run --release``       21       44 min
+   ==============================  =======  ==========  ================
 
 6. Not checked
 ==============
 
-``signoff run --release`` did not run, since the sign-off fails. No
-single checkout ran ``make signoff`` from an empty build folder to its end
-for this layout: the flow ran in the first checkout and the checks in a
-clean clone of d3080de with that build, as section 1 states, and the own
-checks began on that clone at 20c18d6, which differs from d3080de only in
-``views/``. No second run repeated run 20's layout. ``make own-faults`` and
-``make hold-census`` were not run. The view rules were checked with ``make
-views-fault`` and ``make views-order`` on a trial database before run 20,
-and on run 20 by the view check of ``make views`` and by ``rebuilt``.
+No single checkout ran ``make signoff`` from an empty build folder to its
+end for this layout: the flow up to routing ran in the checkout of run 20,
+the ECO stage in main, and the sign-off in a clean clone of 17a405b with
+that build, as stated at the top. No second run repeated the layout.
+``make own-faults`` and ``make hold-census`` were not run. The ECO stage's
+slack floors use the flow's timer, which did not see the 1.4 ps hold change
+at FF that sign-off found.
 
 7. Figures
 ==========
 
-The main figures of run 20 are given below against run 17, from the
-sign-off's report and the own checks, at SS unless the row says otherwise.
+The main figures of run 21 are given below against run 17 (release
+1.2.1), from the sign-off's report and the own checks, at SS unless the
+row says otherwise.
 
-.. table:: Figures of run 20 against run 17
+.. table:: Figures of run 21 against run 17
 
    ======================================  ==================  ==================
-   Figure                                  Run 17 (1.2.1)      Run 20 (1.3)
+   Figure                                  Run 17 (1.2.1)      Run 21 (1.3)
    ======================================  ==================  ==================
    Setup, func                             +13.6 ps            +14.3 ps
    Setup, shift                            +130.1 ps           +95.1 ps
-   Hold, both modes, worst corner          +4.8 ps (FF)        +4.0 ps (SS),
-                                                               +5.7 ps at FF
-   Port registers from the mean, ``clk``   34.2 ps             46.6 ps, **fails**
+   Hold, both modes, worst corner          +4.8 ps (FF)        +4.1 ps (SS),
+                                                               +4.3 ps at FF
+   Port registers from the mean, ``clk``   34.2 ps             39.3 ps
    Register skew of ``clk`` (own check)    102.7 ps            113.4 ps
    Mean register arrival of ``clk``        338.2 ps            330.8 ps
-   Clock tree and gates, full load, TT     11.722 mW           11.619 mW
+   Clock tree and gates, full load, TT     11.722 mW           11.625 mW
    Standard-cell area                      10,514 um2          10,520 um2
    Placed cells                            77,296              77,180
    Timed endpoints                         36,341              36,400
    Static IR drop, VDD                     1.57%               1.52%
-   Power, full / partial4 / idle, TT       37.643 / 28.590     37.664 / 28.754
-                                           (75.9%) / 3.217     (76.3%) / 3.500
-                                                               (9.3%)
-   Mixed load, TT                          27.350 (72.7%)      27.466 (72.9%)
+   Power, full / partial4 / idle, TT       37.643 / 28.590     37.670 / 28.759
+                                           (75.9%) / 3.217     (76.3%) / 3.505
+                                           (8.5%)              (9.3%)
+   Mixed load, TT                          27.350 (72.7%)      27.471 (72.9%)
    ======================================  ==================  ==================
 
 Line and branch coverage are 98.1% and 97.5%, mutants 90% and 90% of
