@@ -10,18 +10,16 @@ Mitchell-FEQ integration notes
 flat ASAP7 hard macro. Its datapath runs on ``clk`` at 889 ps and its APB
 slave on ``pclk`` at 10 ns. Each figure below names its run. The
 committed hand-off views are those of release 1.3, which ``make views``
-wrote from the routed database of run 20 (``runs/release_1_3.rst``). Run
-20 lays out the RTL of 1.3 and has not passed sign-off, because one port
-register of ``clk`` has its clock 46.6 ps after the mean arrival at SS
-against the 44.45 ps of section 4, so release 1.2.1 (commit 2ddeb62) stays
-the signed-off release, with its own views in its checkout. The port
-interface of the views is that of 1.2.1. The clocks, scan chains, supply
-drop and open items below are those of run 17, the release run of 1.2.1
-(frozen RTL 406b3b3, clean checkout of 2ddeb62), whose layout equals run
-16's (``runs/release_1_2_1.rst``). Outline, pins and macros are those of
-run 9, the release run of 1.0, and of run 6, whose macros and pins were
-placed by the same scripts, and release 1.3 keeps them. Section 6
-lists what is still open.
+wrote from the routed database of run 21. Release 1.3 is signed off on run
+21, whose ``make signoff`` ran in a clean checkout of commit 17a405b with
+run 21's build (``runs/release_1_3.rst``). Run 21 takes the routed layout
+of the 1.3 RTL from run 20 through the port skew ECO of section 6. The
+clocks, scan chains, supply drop and open items below are those of run 21.
+Outline, pins and macros are those of run 9, the release run of 1.0, and
+of run 6, whose macros and pins were placed by the same scripts. Releases
+1.2.1 and 1.3 keep them, with the same keep-out. The previous release,
+1.2.1 (commit 2ddeb62), has its own views in its checkout. Section 6 lists
+what is still open.
 
 1. Block
 ========
@@ -42,7 +40,7 @@ R0. The outline and contents are given below.
                         offset in the LEF)
    Orientation          R0. The LEF has no ``SYMMETRY`` statement, and the pin
                         edges and the keep-out corner below hold for R0 only
-   Standard cells       77,296 placed (run 17), 8,589 of them scan flip-flops
+   Standard cells       77,180 placed (run 21), 8,603 of them scan flip-flops
    SRAM macros          Eight ``fakeram_256x64``, 16.72 x 42.00 um each
    Signal routing       M2 to M7
    Supply routing       M1 and M2 rails, straps on M5 to M9, pins on M9
@@ -98,7 +96,7 @@ the square against the block's abstract as it stands, and its wires above
 M4 must avoid the block's straps there. The block's own shapes below M5
 stop short of the square's edge. The closest approach on each layer,
 measured by the view check of ``make views`` on the routed database of
-run 9, is given below.
+run 21, is given below.
 
 .. table:: Closest block shape to the keep-out
 
@@ -106,8 +104,10 @@ run 9, is given below.
    Layer  Gap (um)      Closest shape                                Minimum spacing
    =====  ============  ===========================================  ==============
    M1     0.036         VDD rails of the rows west of the square     0.018
-   M2     0.036         VDD rails of the rows west of the square     0.018
-   M3     0.073         VSS via pads below the M5 straps, south      0.018
+   M2     0.036         Signal wire ``u_back/u_output/_0253_``,      0.018
+                        south of the square
+   M3     0.031         Signal wire ``u_back/u_output/_0253_``,      0.018
+                        south of the square
    M4     0.078         VSS via pads below the M5 straps, south      0.024
    =====  ============  ===========================================  ==============
 
@@ -124,42 +124,43 @@ than covering whole layers. ``flow/views.tcl`` removes the keep-out
 obstructions of the database before it writes the abstract, in its own
 session, and the routed database on disk is not changed. The table gives
 the share of the die that each layer's obstructions cover in the LEF of
-release 1.2, as the view check printed it for run 16's database, with
-those of releases 1.0.1 (run 9's database) and 1.0 beside it.
+release 1.3, as the view check printed it for run 21's database, with
+those of releases 1.2 (run 16's database), 1.0.1 (run 9's database) and
+1.0 beside it.
 
 .. table:: LEF obstructions
 
-   ======================  ===========  ===========  ===========
-   Layer                   1.2          1.0.1        1.0
-   ======================  ===========  ===========  ===========
-   M1                      92.5%        92.5%        93.6%
-   M2                      94.2%        94.2%        95.2%
-   M3                      75.6%        75.4%        76.4%
-   M4                      66.3%        66.9%        68.0%
-   M5                      17.1%        17.6%        17.6%
-   M6                      27.9%        28.3%        28.3%
-   M7                      13.8%        13.8%        13.8%
-   M8                      20.7%        20.7%        20.7%
-   M9                      21.3%        21.3%        21.3%
-   LVTN, LVTP              17.5%        16.5%        16.5%
-   RVTN, RVTP              12.3%        13.8%        13.8%
-   SLVTN, SLVTP            7.5%         6.9%         6.9%
-   ======================  ===========  ===========  ===========
+   ======================  ===========  ===========  ===========  ===========
+   Layer                   1.3          1.2          1.0.1        1.0
+   ======================  ===========  ===========  ===========  ===========
+   M1                      92.5%        92.5%        92.5%        93.6%
+   M2                      94.2%        94.2%        94.2%        95.2%
+   M3                      76.0%        75.6%        75.4%        76.4%
+   M4                      65.9%        66.3%        66.9%        68.0%
+   M5                      17.3%        17.1%        17.6%        17.6%
+   M6                      26.5%        27.9%        28.3%        28.3%
+   M7                      13.8%        13.8%        13.8%        13.8%
+   M8                      20.7%        20.7%        20.7%        20.7%
+   M9                      21.3%        21.3%        21.3%        21.3%
+   LVTN, LVTP              17.5%        17.5%        16.5%        16.5%
+   RVTN, RVTP              12.3%        12.3%        13.8%        13.8%
+   SLVTN, SLVTP            7.5%         7.5%         6.9%         6.9%
+   ======================  ===========  ===========  ===========  ===========
 
 In the square, the LEF of release 1.0 had 26 obstruction rectangles on M1
 to M4 (2 on M1, 2 on M2, 1 on M3 and 21 on M4), and that of release 1.0.1
-has none, nor has that of 1.2 (view check of run 16). Above M4 1.0 and
-1.0.1 have the same 16 rectangles there (6 on M5, 6 on
-M6, 2 on M7, 1 on M8 and 1 on M9) and the VDD pin on M9. The two LEF files
-differ only in M1 to M4 obstruction rectangles that reach to within 0.9 um
-of the square, because the writer no longer merges the block's shapes
-there with the keep-out obstructions.
+has none, nor have those of 1.2 and 1.3 (view checks of runs 16 and 21).
+Above M4 the LEF files of 1.0, 1.0.1 and 1.3 have the same 16 rectangles
+there (6 on M5, 6 on M6, 2 on M7, 1 on M8 and 1 on M9) and the VDD pin on
+M9. The LEF files of 1.0 and 1.0.1 differ only in M1 to M4 obstruction
+rectangles that reach to within 0.9 um of the square, because the writer
+no longer merges the block's shapes there with the keep-out obstructions.
 
 M8 and M9 hold only the supply mesh, and the layers above M4 leave gaps between the block's
 wires and straps, in which a chip router can pass over the block. The
-block's sign-off covered no chip wiring over it. Run 6 has 107,149 um of
-signal wire on M2, 142,132 um on M3, 77,328 um on M4, 13,218 um on M5,
-16,656 um on M6 and 56 um on M7.
+block's sign-off covered no chip wiring over it. Run 21 has 107,713 um of
+signal wire on M2, 142,614 um on M3, 71,229 um on M4, 13,505 um on M5,
+15,944 um on M6 and 35 um on M7.
 
 2. Pins
 =======
@@ -242,16 +243,16 @@ pins of each net.
 
 Static IR drop must stay within 3% per rail, and the drops of the block's
 grid and the chip's grid add at the block's pins. The block's own worst
-drop in the sign-off of run 17 and the share left for the chip are given
+drop in the sign-off of run 21 and the share left for the chip are given
 below.
 
-.. table:: Static IR drop, run 17
+.. table:: Static IR drop, run 21
 
    =====  ========================  ======  ============================
    Rail   Block's own worst drop    Limit   Left for the chip grid
    =====  ========================  ======  ============================
-   VDD    1.57% (11.0 mV)           3%      1.43% (10.0 mV)
-   VSS    1.24% (8.7 mV)            3%      1.76% (12.3 mV)
+   VDD    1.52% (10.6 mV)           3%      1.48% (10.4 mV)
+   VSS    1.01% (7.05 mV)           3%      1.99% (13.95 mV)
    =====  ========================  ======  ============================
 
 The analysis ran at TT with a 0.70 V supply on the bench's workload
@@ -274,21 +275,22 @@ The clocks are given below with their periods in each mode.
 
    =====  ======  ======  =====  ===========  ==================  =====================
    Clock  func    shift   Duty   Uncertainty  Driver assumed      Mean register arrival
-                                 setup, hold                      SS, TT, FF (run 17)
+                                 setup, hold                      SS, TT, FF (run 21)
    =====  ======  ======  =====  ===========  ==================  =====================
-   clk    889 ps  10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   338.2, 251.6, 204.8 ps
-   pclk   10 ns   10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   148.7, 108.8, 87.3 ps
+   clk    889 ps  10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   330.7, 246.0, 200.3 ps
+   pclk   10 ns   10 ns   50%    27 ps, 8 ps  BUFx4_ASAP7_75t_R   153.5, 111.5, 89.0 ps
    =====  ======  ======  =====  ===========  ==================  =====================
 
 At the ports the chip sees the clock through the registers at the pins.
-Every port register of ``clk`` (262 in func) lies within 34.2 ps of the
-mean arrival at SS, 29.6 ps at TT and 26.5 ps at FF, against the 44.45 ps
+Every port register of ``clk`` (262 in func) lies within 39.3 ps of the
+mean arrival at SS, 33.8 ps at TT and 31.0 ps at FF, against the 44.45 ps
 that the port budgets allow, the farthest being
-``u_front/u_estimator/start$_SDFF_PP0_``; those of ``pclk`` (67) lie
-within 2.8, 3.7 and 4.1 ps (``signoff`` clocks, run 17, the same in both
-modes). The register skew
-inside the block, 102.7 ps at SS, 78.3 ps at TT and 64.6 ps at FF for
-``clk``, lies between internal registers and is timed inside the block.
+``u_front/u_constants/term_restart$_SDFF_PP0_`` at every corner. Those of
+``pclk`` (67) lie within 2.2, 1.9 and 2.1 ps. These are the figures of
+the ``signoff`` clocks check of run 21, the same in both modes. The
+register skew inside the block, 113.4 ps at SS, 88.9 ps at TT and 75.3 ps
+at FF for ``clk`` (own clock check of run 21), lies between internal
+registers and is timed inside the block.
 The duty cycle is that of the SDC's default waveform. The chip must keep
 the jitter of each clock at its pin within the uncertainty above.
 
@@ -353,40 +355,41 @@ the SE pins of the 225 clock gates, which the case analysis on the port made
 constant. Since 1.2.1 they are timed from ``scan_en`` against both clocks,
 and shift mode at sign-off times the endpoints below at every corner.
 
-.. table:: Endpoints timed at sign-off, release 1.2.1 (run 17)
+.. table:: Endpoints timed at sign-off, release 1.3 (run 21)
 
    =====  ==============  ==============  ==============================================
    Mode   Setup           Hold            Register clock pins with a clock arrival
    =====  ==============  ==============  ==============================================
-   func   18,091          18,027          8,589 (8,502 ``clk``, 87 ``pclk``)
-   shift  18,983          18,252          8,589 (8,502 ``clk``, 87 ``pclk``)
+   func   18,120          18,052          8,603 (8,514 ``clk``, 89 ``pclk``)
+   shift  19,021          18,278          8,603 (8,514 ``clk``, 89 ``pclk``)
    =====  ==============  ==============  ==============================================
 
-In shift mode the hold checks cover the SI pins of all 8,589 scan flops,
-8,468 D pins, 225 gate enables and 225 gate SE pins. The scan chains of run
-17 are listed below; their count, lengths, clocks and ports are those of every run
-since run 6. ASAP7 scan flip-flops have only an inverting output, so a
-chain of odd length inverts its data.
+In shift mode the hold checks cover the SI pins of all 8,603 scan flops,
+8,478 D pins, 226 gate enables and 226 gate SE pins. The scan chains of run
+21 are listed below. Their count, clocks and ports are those of every run
+since run 6, and their lengths changed with the RTL of 1.3. ASAP7 scan
+flip-flops have only an inverting output, so a chain of odd length inverts
+its data.
 
-.. table:: Scan chains, run 17
+.. table:: Scan chains, run 21
 
    ==============  =====  ======  =========
    Chains          Clock  Flops   Inverting
    ==============  =====  ======  =========
-   0, 4            clk    1,062   no
-   1 to 3, 5 to 7  clk    1,063   yes
-   8               pclk   87      yes
+   0 to 2, 4 to 6  clk    1,064   no
+   3, 7            clk    1,065   yes
+   8               pclk   89      yes
    ==============  =====  ======  =========
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The order of the flops
-is written with each layout and can change from one run to the next. In
-1.2 each chain is stitched along the clock tree after the tree is built,
-so that it takes the flops of one leaf together and enters each gate
-domain once: 938 of the 8,580 links between chain neighbours cross from
-one clock leaf to another, against 5,571 along the placement bands of
-1.0.1 (``runs/clock_hold.rst``). The chain record of the flow declares
-that order on its first line, and the scan check then holds each chain to
-it.
+is written with each layout and can change from one run to the next.
+Since 1.2 each chain is stitched along the clock tree after the tree is
+built, so that it takes the flops of one leaf together and enters each
+gate domain once. In run 21, 946 of the 8,594 links between chain
+neighbours cross from one clock leaf to another, against 5,571 of 8,580
+along the placement bands of 1.0.1 (``runs/clock_hold.rst``). The chain
+record of the flow declares that order on its first line, and the scan
+check then holds each chain to it.
 
 4. Port budgets
 ===============
@@ -448,7 +451,7 @@ are given below.
 ``make views`` writes the hand-off views of the routed database into
 ``build/views`` and checks them against the database. The check requires
 every port of the database in the LEF, every Liberty model and the netlist
-(all 353 on run 16), and no LEF shape below M5 in the keep-out, and it
+(all 353 on run 21), and no LEF shape below M5 in the keep-out, and it
 fails on any shape of the database below M5 inside the keep-out. It also
 holds each mode's SDC and models to the case analysis of that mode
 (section 3). A port that the mode holds has no arc in its models, and
@@ -537,41 +540,49 @@ block models read that view at every corner. The SS and FF models therefore
 carry the SRAM arcs of the typical view, widened by the doubled derate
 above in place of slow and fast SRAM data. ``signoff/feq.toml`` sets no
 derate of its own for the macro. The SRAM power (49.3 mW of the 87.0 mW
-workload total at TT in run 17) and every figure built on it, such as the IR
+workload total at TT in run 21) and every figure built on it, such as the IR
 drop in section 2.2, are estimates.
 
 6. Known limits of this release
 ===============================
 
-Sign-off passes on run 17. One target of the specification is missed, and
-it stands in ``signoff/pending`` with the figures of run 17.
+Sign-off passes on run 21. One target of the specification is missed, and
+it stands in ``signoff/pending`` with the figures of run 21.
 
-.. table:: Open items, run 17
+.. table:: Open items, run 21
 
    ===========================  ==========================================================
    Key                          Figure and cause
    ===========================  ==========================================================
-   ``power_partial_ratio``      Partial load (every data subcarrier at 4 bits) at 75.9%
-                                of full load against 65% (28.59 of 37.64 mW, routed
+   ``power_partial_ratio``      Partial load (every data subcarrier at 4 bits) at 76.3%
+                                of full load against 65% (28.76 of 37.67 mW, routed
                                 netlist with SPEF, TT), mixed loads of 1 to 4 bits at
-                                72.7%, the burst without pilots at 72.7% on run 9's
+                                72.9%, the burst without pilots at 72.7% on run 9's
                                 netlist. A budget of seven changes reaches at best
                                 66.6%, because the rotator turns every data subcarrier
                                 in every input cycle at every load
                                 (``runs/power_partial.rst``)
    ===========================  ==========================================================
 
-Hold at FF (+4.8 ps, on ``tbl_tdata[12]``) has little margin, so the chip
-should keep the port budgets of section 4 exactly. Setup at SS is +13.6
-ps after the setup ECO of 1.2, which swapped two launching and two
-capturing scan flops and two logic cells to SLVT.
+Hold has little margin at both corners. It is +4.1 ps at SS, from
+``scan_in[1]`` into the SI pin of a scan flop, and +4.3 ps at FF, from
+``tbl_tuser[4]`` into ``u_front/u_tbl_in/push_data[69]``, so the chip
+should keep the port budgets of section 4 exactly. Setup at SS is +14.3
+ps. The setup ECO of 1.2 is no longer in the flow, because setup met its
+margin on the routed database. The port skew ECO of 1.3
+(``flow/eco_port_skew.tcl``) swapped two clock buffers above
+``u_front/u_constants/term_restart``, ``clkbuf_leaf_14_clk_regs`` and
+``clock_split_buffer_31``, from ``BUFx16f_ASAP7_75t_L`` to
+``BUFx16f_ASAP7_75t_SL`` of the same footprint, and no wire changed.
 
 Release 1.2 lowered the hold buffers (12,993 to 3,599) and the
 standard-cell area (11,199 to 10,514 um2) on the RTL, outline, pins and
-views interface of 1.0.1, and missed its targets for register skew, mean
-clock arrival and clock tree power, which stayed as in 1.0.1
-(``runs/clock_hold.rst``). Release 1.2.1 keeps that layout and changes the
-shift constraints alone (section 3), and the clock structure that the
-three missed targets need is not built yet (``runs/clock_structure.rst``).
-The port interface of the views is unchanged:
-the same 353 ports on the same edges and layers, and the same keep-out.
+views interface of 1.0.1. Release 1.2.1 kept that layout and changed the
+shift constraints alone (section 3), and release 1.3 lays out its repaired
+RTL again on the same outline, pins and macros. The targets of 1.2 for
+register skew, mean clock arrival and clock tree power are still missed
+(``runs/clock_hold.rst``). The clock tree and gates draw 11.625 mW at full
+load in run 21, and the clock structure that the three targets need is not
+built yet (``runs/clock_structure.rst``). The port interface of the views
+is unchanged since 1.0.1: the same 353 ports on the same edges and layers,
+and the same keep-out.

@@ -9,12 +9,12 @@ Mitchell-FEQ release notes
 1. Release 1.3
 ==============
 
-Release 1.3 repairs three faults of the RTL and the hand-off views, and
-lays the block out again with the outline, pins, macros and keep-out of
-1.2.1. It is not signed off. Its layout, run 20, fails sign-off on the
-clock arrival of one port register, and release 1.2.1 (commit 2ddeb62)
-stays the signed-off release. The changes are listed below with the bench cases that failed on
-1.2.1 and pass on 1.3.
+Release 1.3 repairs three faults of the RTL and the hand-off views of
+1.2.1, and lays the block out again with the outline, pins, macros and
+keep-out of 1.2.1. Run 21, its release run, signed off commit 17a405b
+(``runs/release_1_3.rst``). The previous release, 1.2.1, is commit
+2ddeb62, and it stays buildable from its own checkout. The changes are
+listed below with the tests that fail on 1.2.1 and pass on 1.3.
 
 .. table:: Changes in release 1.3
 
@@ -44,23 +44,52 @@ at 40 ns, in 45 one-cycle steps across it. The views are now an SDC and
 slow and fast models for each of the modes ``func`` and ``shift``
 (``doc/integration.rst`` section 5).
 
-Run 20 laid out the RTL of 1.3 from a clean checkout
-(``runs/release_1_3.rst``). Its sign-off fails on one item of ``clocks``,
-given below, and every other check passed.
+The flow is that of 1.2.1 up to routing. The setup ECO of 1.2 is no longer
+a stage, because setup met its margin on the routed database. A port skew
+ECO takes the place of that stage (``flow/eco_port_skew.tcl``). It takes
+clock buffers above a port register that routing left more than 40 ps
+after the mean clock arrival to their SLVT twins, which have the same
+size and pins, so no wire changes. In run 21 it swapped two buffers above
+``u_front/u_constants/term_restart``, which moved that register from 46.6
+to 39.3 ps after the mean at SS, against the 44.45 ps that the port
+budgets allow. The main figures are compared below with release 1.2.1.
+
+.. table:: Release 1.3 against release 1.2.1
+
+   ======================================  ===================  ===================
+   Figure                                  Run 17 (1.2.1)       Run 21 (1.3)
+   ======================================  ===================  ===================
+   Setup at SS, func                       +13.6 ps             +14.3 ps
+   Setup at SS, shift                      +130.1 ps            +95.1 ps
+   Hold, func and shift                    +4.8 ps at FF        +4.1 ps at SS,
+                                                                +4.3 ps at FF
+   Port registers from the mean at SS      34.2 ps              39.3 ps
+   Register skew of ``clk`` at SS          102.7 ps             113.4 ps
+   Mean register clock arrival at SS       338.2 ps             330.8 ps
+   Clock tree and gates, full load         11.722 mW            11.625 mW
+   Standard-cell area                      10,514 um2           10,520 um2
+   Placed standard cells                   77,296               77,180
+   ======================================  ===================  ===================
+
+The verdicts of run 21 are given below.
 
 .. code-block:: text
 
-   FAIL  clocks       15 of 16 items passed
-         fail port_skew/func/SS/clk: 0.046617 ns (at most 0.04445),
-         u_front/u_constants/term_restart$_SDFF_PP0_/CLK at 0.3774, mean 0.3307;
-         1 of 262 port registers over
+   make signoff, signoff run --record:
+   SIGNOFF PASS feq: 30 passed; not applicable: frozen, antenna, levels, record
 
-The register hangs on a clock leaf below four split buffers in series,
-which the flow's clock fix put there. The fix is a scripted ECO on the
-routed database that speeds that branch, then the views, a sign-off and
-the release run. The setup ECO of 1.2 swapped no cell on run 20 (setup
-at SS +14.29 ps against its 12 ps margin), so the flow leaves it out
-(``flow/eco_setup.tcl`` stays in the tree).
+   make signoff, own checks:
+   OWN OPEN (power_partial_ratio pending)
+
+   signoff run --release:
+   PASS  faults       17 of 17 items passed, 800 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS feq: 31 passed; not applicable: frozen, antenna, levels
+
+Standard-cell power of run 21 at TT: full 37.670 mW, ``partial4``
+28.759 mW (76.3%), mixed 27.471 mW (72.9%) and idle 3.505 mW (9.3%), the SRAMs apart. The
+partial-load row stays in ``signoff/pending`` with these figures, and
+release 1.3 is not counted as an attempt on it.
 
 2. Release 1.2.1
 ================
@@ -301,17 +330,16 @@ views that run 9 rebuilt equal the committed ones byte for byte.
 =============
 
 One target of the specification is missed. It is listed below with the
-figures of run 17. Three clock targets set for the next release are also
-missed (section 2): register skew, mean clock arrival and clock tree power.
-Release 1.3 is not signed off, because one port register of run 20 misses
-its clock window (section 1).
+figures of run 21. Three clock targets set after release 1.2 are also
+missed (sections 1 and 2): register skew, mean clock arrival and clock
+tree power.
 
-.. table:: Open items of release 1.2.1
+.. table:: Open items of release 1.3
 
    ==================================  ==============================  ==================================================
    Item                                Figure                          Cause
    ==================================  ==============================  ==================================================
-   Partial-load standard-cell power    75.9% of full load at 4 bits    About 14.5 mW of partial load does not follow the
+   Partial-load standard-cell power    76.3% of full load at 4 bits    About 14.5 mW of partial load does not follow the
                                        a subcarrier, against 65%       load (run 9). Five attempts, the fifth a budget
                                                                        that reaches at best 66.6%
                                                                        (``runs/power_partial.rst``)
@@ -331,6 +359,7 @@ README lists. ``build/`` may be a link to a cache folder.
 
 ``make signoff`` took 3 hours 37 minutes in run 17 on 8 threads, of which
 the flow took 2 hours 35 minutes and detailed routing 91 minutes at 26.1 GB
-of memory. The flow runs with a fixed thread count of 8, because its
+of memory. The flow of run 20 took 4 hours 47 minutes, with detailed
+routing at 178 minutes and 26.3 GB. The flow runs with a fixed thread count of 8, because its
 results repeat exactly only at a fixed count, and the committed views are
 compared with the rebuilt ones at every sign-off run.
