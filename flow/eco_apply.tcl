@@ -1,11 +1,12 @@
 # ====================================================================
-# eco_apply.tcl   Threshold swaps of the setup ECO on a fresh database
+# eco_apply.tcl   Threshold swaps of an ECO on a fresh database
 # ====================================================================
 #
-# Run by eco_setup.tcl in a session of its own. Extraction in the ECO's
-# session rewrites the order of every wire, and KLayout then joins short
-# M2 segments of the DEF and loses them from the GDS (8 on the copy of run
-# 13), so the swaps are made on the routed database as read from its file.
+# Run by eco_port_skew.tcl, and by eco_setup.tcl at 2ddeb62, in a session
+# of its own. Extraction in the ECO's session rewrites the order of every
+# wire, and KLayout then joins short M2 segments of the DEF and loses them
+# from the GDS (8 on the copy of run 13), so the swaps are made on the
+# routed database as read from its file.
 
 read_db $::env(FEQ_ECO_IN)
 set block [ord::get_db_block]
