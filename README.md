@@ -39,7 +39,7 @@ port skew ECO takes two clock buffers to their SLVT twins, and the clean
 checkout took those stages as up to date (`runs/release_1_3.rst`). The
 verdicts and their lines are in `runs/release_1_3.rst` and
 `runs/release_1_3_signoff.txt`. The commits after 17a405b change only
-documents, run records and comments. The figures below come from run 21
+documents, run records, the figures in `signoff/pending` and comments. The figures below come from run 21
 unless a row says otherwise.
 
 Release 1.3 mends three faults of the RTL of 1.2.1, each named in its
