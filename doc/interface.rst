@@ -75,7 +75,7 @@ while burst control waits for a table (rule 4 of section 4.3 of the
 specification), while the table macro that the next beat reads is not ready,
 while the symbol buffer macro that the next beat writes is still being read,
 for at most 4 cycles between bursts, and for at most one cycle for each beat
-with ``first`` set inside a burst, within the 3 beats that follow it.
+with ``first`` set inside a burst, within the 4 beats that follow it.
 
 3. Table stream
 ===============
@@ -92,13 +92,15 @@ with ``first`` set inside a burst, within the 3 beats that follow it.
 
 ``tbl_tready`` is low while the shadow bank holds a complete table that no
 burst has taken. It rises again at most 3 cycles after burst control takes
-the first beat of the burst that takes or discards that table, which is 3
-cycles after that beat is accepted when no beat waits ahead of it. From the
-second cycle after a shadow table's 511th word is accepted until its last
-word is accepted, it is also low in every cycle that follows one in which it
-was high, so the last word waits at most one cycle. It can be low in the 7
-cycles after a word that makes a table malformed, and for 3 cycles after a
-shadow table's word 511 that lacks ``tbl_tlast``.
+the first beat of the burst that takes or discards that table. While the
+input carries whole bursts, each ending with its last symbol and without a
+framing fault, that is at most 4 cycles after that beat is accepted, and 3
+cycles when ``fft_tready`` was high and no beat was accepted in the cycle
+before it. From the second cycle after a shadow table's 511th word is
+accepted until its last word is accepted, it is also low in every cycle that
+follows one in which it was high, so the last word waits at most one cycle.
+It can be low in the 7 cycles after a word that makes a table malformed, and
+for 3 cycles after a shadow table's word 511 that lacks ``tbl_tlast``.
 
 4. LLR output
 =============
