@@ -9,12 +9,23 @@ Mitchell-FEQ release notes
 1. Release 1.3
 ==============
 
+Release 1.3 (commit 17a405b) is not signed off, because it misses the
+partial-load power target (76.3% of full load at 4 bits a subcarrier
+against 65%, ``runs/power_partial.rst``) and because no single ``make
+signoff`` from an empty build folder built its layout. Run 20 built the
+layout to the routed database from a clean checkout, run 21 reran the
+stages from density fill on with the port skew ECO, and a clean checkout of
+17a405b given that build folder took those stages as up to date. On that
+staged build, run 21, its release run, gave ``SIGNOFF PASS feq: 30
+passed`` from ``make signoff``, with ``OWN OPEN (power_partial_ratio
+pending)`` from the own checks, and ``SIGNOFF PASS feq: 31 passed`` from
+``signoff run --release`` (``runs/release_1_3.rst``).
+
 Release 1.3 repairs three faults of the RTL and the hand-off views of
 1.2.1, and lays the block out again with the outline, pins, macros and
-keep-out of 1.2.1. Run 21, its release run, signed off commit 17a405b
-(``runs/release_1_3.rst``). The previous release, 1.2.1, is commit
-2ddeb62, and it stays buildable from its own checkout. The changes are
-listed below with the tests that fail on 1.2.1 and pass on 1.3.
+keep-out of 1.2.1. The previous release, 1.2.1, is commit 2ddeb62, and it
+stays buildable from its own checkout. The changes are listed below with
+the tests that fail on 1.2.1 and pass on 1.3.
 
 .. table:: Changes in release 1.3
 
@@ -31,7 +42,7 @@ listed below with the tests that fail on 1.2.1 and pass on 1.3.
    A first table word with              Such a table of 512 words was loaded as well        Bench run ``tables``
    ``tbl_tlast`` is a malformed table   formed
    Hand-off SDC and Liberty models of   The views were written from the flow's SDC, so      ``make views-fault``, fault
-   each signed-off mode                 ``scan_en`` had hold arcs alone and no setup was    ``views_1_2_1``
+   each sign-off mode                   ``scan_en`` had hold arcs alone and no setup was    ``views_1_2_1``
                                         timed from it in any mode
    ===================================  ==================================================  =============================
 

@@ -7,11 +7,13 @@ Runs 20 and 21, layout of release 1.3
 =====================================
 
 Run 20 lays out the RTL of release 1.3, which mends three faults of 1.2.1
-found by new bench cases, and its views are written for each signed-off
+found by new bench cases, and its views are written for each sign-off
 mode. Its sign-off failed on one port register's clock arrival. Run 21
 takes run 20's routed database through a new ECO stage that swaps two
-clock buffers to their SLVT twins, and passes sign-off. Release 1.3 is
-signed off on run 21 at commit 17a405b.
+clock buffers to their SLVT twins, and ``signoff`` passes on that build.
+Release 1.3 (commit 17a405b) is not signed off: no single ``make signoff``
+from an empty build folder built this layout (section 6), and the own
+checks leave the partial-load power target open.
 
 The runs used three checkouts and one build folder.
 

@@ -24,27 +24,27 @@ the routed database of run 21: the `clk` tree's wires and cells coloured by
 their depth from the port, the clock gates as triangles, the dummy loads,
 the `pclk` tree in magenta, the SRAMs and the keep-out.
 
-**Status: release 1.3 (commit 17a405b) is the signed-off release, and the
-block is not complete.** Run 21 is its release run. `make signoff` on a
-clean checkout of 17a405b gave `SIGNOFF PASS feq: 30 passed` (`rebuilt` 7
-of 7, `faults` 15 of 15), and `signoff run --release` on the same
-checkout gave `SIGNOFF PASS feq: 31 passed` (`faults` 17 of 17 with the two
-release-only faults, `record` 22 of 22). The own checks gave `OWN OPEN
-(power_partial_ratio pending)`, because the partial-load power target is
-missed (76.3% of full load at 4 bits a subcarrier against 65%,
-`runs/power_partial.rst`). The layout was not built by that one command
-from an empty build folder: run 20 built it to the routed database from a
-clean checkout, run 21 reran the stages from density fill on, where the
-port skew ECO takes two clock buffers to their SLVT twins, and the clean
-checkout took those stages as up to date (`runs/release_1_3.rst`). The
-verdicts and their lines are in `runs/release_1_3.rst` and
-`runs/release_1_3_signoff.txt`. The commits after 17a405b change only
-documents, run records, the figures in `signoff/pending` and comments. The figures below come from run 21
-unless a row says otherwise.
+**Status: release 1.3 (commit 17a405b) is not signed off, because it misses
+the partial-load power target and because no single `make signoff` from an
+empty build folder built its layout. The block is not complete.** The
+partial-load power is 76.3% of full load at 4 bits a subcarrier against 65%
+(`runs/power_partial.rst`), so the own checks give `OWN OPEN
+(power_partial_ratio pending)`. The layout was built in stages: run 20 built
+it to the routed database from a clean checkout, run 21 reran the stages
+from density fill on, where the port skew ECO takes two clock buffers to
+their SLVT twins, and a clean checkout of 17a405b given that build folder
+took those stages as up to date. On that build, run 21's `make signoff` gave
+`SIGNOFF PASS feq: 30 passed` (`rebuilt` 7 of 7, `faults` 15 of 15) and
+`signoff run --release` gave `SIGNOFF PASS feq: 31 passed` (`faults` 17 of
+17 with the two release-only faults, `record` 22 of 22). These verdicts are
+figures of that staged build, not a sign-off (`runs/release_1_3.rst`, with
+every line in `runs/release_1_3_signoff.txt`). The commits after 17a405b
+change only documents, run records, the figures in `signoff/pending` and
+comments. The figures below come from run 21 unless a row says otherwise.
 
 Release 1.3 mends three faults of the RTL of 1.2.1, each named in its
 commit with the bench case that failed on 1.2.1, and delivers an SDC and
-SS and FF Liberty models for each signed-off mode (`doc/release.rst`
+SS and FF Liberty models for each sign-off mode (`doc/release.rst`
 section 1). It keeps the outline, pins, macros and keep-out of 1.2.1.
 Releases 1.2.1 (2ddeb62), 1.2 (3f07768), 1.0.1 (6a32ff9) and 1.0
 (70a33a1) stay buildable from their own checkouts, and `doc/release.rst`
@@ -208,8 +208,10 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
 
 ## Open items
 
-Each miss of the signed-off release stands in `signoff/pending` with its
-figure and cause. Open at this commit:
+Each miss of release 1.3 against a sign-off limit stands in
+`signoff/pending` with its figure and cause. Open at this commit:
+
+- The one-command rebuild of the layout of 1.3 (status above).
 
 - Three clock targets set after release 1.2 are missed: the register skew
   (113.4 ps against 60 ps), the mean clock arrival (330.8 ps against 300
