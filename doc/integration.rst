@@ -10,15 +10,16 @@ Mitchell-FEQ integration notes
 flat ASAP7 hard macro. Its datapath runs on ``clk`` at 889 ps and its APB
 slave on ``pclk`` at 10 ns. Each figure below names its run. The committed
 hand-off views are those of release 1.3, which ``make views`` wrote from the
-routed database of run 21. Release 1.3 is not signed off, for the reasons
-that section 1 of the release notes gives. Run 21 takes the routed layout of
-the 1.3 RTL from run 20 through the port skew ECO of section 6. The clocks,
-scan chains, supply drop and open items below are those of run 21. Outline,
-pins and macros are those of run 9, the release run of 1.0, and of run 6,
-whose macros and pins were placed by the same scripts. Releases 1.2.1 and
-1.3 keep them, with the same keep-out. The previous release, 1.2.1 (commit
-2ddeb62), has its own views in its checkout. Section 6 lists what is still
-open.
+routed database of run 21, and which run 22 wrote again byte for byte when
+it rebuilt the layout from an empty build folder. Release 1.3 is not signed
+off, for the reason that section 1 of the release notes gives. Run 21 takes
+the routed layout of the 1.3 RTL from run 20 through the port skew ECO of
+section 6. The clocks, scan chains, supply drop and open items below are
+those of run 21. Outline, pins and macros are those of run 9, the release
+run of 1.0, and of run 6, whose macros and pins were placed by the same
+scripts. Releases 1.2.1 and 1.3 keep them, with the same keep-out. The
+previous release, 1.2.1 (commit 2ddeb62), has its own views in its checkout.
+Section 6 lists what is still open.
 
 1. Block
 ========

@@ -11,15 +11,12 @@ Mitchell-FEQ release notes
 
 Release 1.3 (commit 17a405b) is not signed off, because it misses the
 partial-load power target (76.3% of full load at 4 bits a subcarrier
-against 65%, ``runs/power_partial.rst``) and because no single ``make
-signoff`` from an empty build folder built its layout. Run 20 built the
-layout to the routed database from a clean checkout, run 21 reran the
-stages from density fill on with the port skew ECO, and a clean checkout of
-17a405b given that build folder took those stages as up to date. On that
-staged build, run 21, its release run, gave ``SIGNOFF PASS feq: 30
-passed`` from ``make signoff``, with ``OWN OPEN (power_partial_ratio
-pending)`` from the own checks, and ``SIGNOFF PASS feq: 31 passed`` from
-``signoff run --release`` (``runs/release_1_3.rst``).
+against 65%, ``runs/power_partial.rst``). Run 22, its release run, rebuilt
+the layout by one ``make signoff`` from a clean checkout into an empty
+build folder, the port skew ECO included. It gave ``SIGNOFF PASS feq: 30
+passed``, with ``OWN OPEN (power_partial_ratio pending)`` from the own
+checks, and ``signoff run --release`` gave ``SIGNOFF PASS feq: 31
+passed`` on the same checkout (``runs/release_1_3.rst``).
 
 Release 1.3 repairs three faults of the RTL and the hand-off views of
 1.2.1, and lays the block out again with the outline, pins, macros and

@@ -36,6 +36,7 @@ uncertainty, ideal clocks before the tree. Hold is before any hold repair.
    19    Global route, stopped           406b3b3       -7.65 **  -48     +14.8 (FF)   0         n/a    10,382 **  ``clock_structure.rst``
    20    GDS, sign-off fails (clocks)    0572762       +14.3     0       +4.0 (SS)    0         0      10,520     ``release_1_3.rst``
    21    GDS, release run 1.3            0572762       +14.3     0       +4.1 (SS)    0         0      10,520     ``release_1_3.rst``
+   22    GDS, release run 1.3, rebuilt   0572762       +14.3     0       +4.1 (SS)    0         0      10,520     ``release_1_3.rst``
    ====  ==============================  ============  ========  ======  ===========  ========  =====  =========  ==========================
 
 \* Standard-cell area of the synthesized netlist, before scan swap, repair and
@@ -94,3 +95,8 @@ the final report and the GDS with the port skew ECO of 4df8354, which
 swapped two clock buffers to their SLVT twins and brought that register to
 39.3 ps. ``make signoff`` then ran in a clean clone of 17a405b with that
 build, followed by the release run (``release_1_3.rst``).
+
+Run 22 rebuilt the layout of 1.3 by one ``make signoff`` from a clean
+checkout of bf4167a into an empty build folder at 8 threads, the port skew
+ECO included, and then ran the release run on the same checkout. It gave
+the figures and views of run 21 (``release_1_3.rst`` section 8).

@@ -1,21 +1,23 @@
 .. ====================================================================
-.. release_1_3.rst   Runs 20 and 21, the layout of release 1.3
+.. release_1_3.rst   Runs 20 to 22, the layout of release 1.3
 .. ====================================================================
 
-=====================================
-Runs 20 and 21, layout of release 1.3
-=====================================
+====================================
+Runs 20 to 22, layout of release 1.3
+====================================
 
 Run 20 lays out the RTL of release 1.3, which mends three faults of 1.2.1
 found by new bench cases, and its views are written for each sign-off
 mode. Its sign-off failed on one port register's clock arrival. Run 21
 takes run 20's routed database through a new ECO stage that swaps two
-clock buffers to their SLVT twins, and ``signoff`` passes on that build.
-Release 1.3 (commit 17a405b) is not signed off: no single ``make signoff``
-from an empty build folder built this layout (section 6), and the own
-checks leave the partial-load power target open.
+clock buffers to their SLVT twins, and ``signoff`` passes on that build,
+which runs 20 and 21 made in stages. Run 22 rebuilds the layout by one
+``make signoff`` from an empty build folder and passes sign-off with the
+same figures and byte-equal views (section 8). Release 1.3 (commit
+17a405b) is not signed off, because the own checks leave the partial-load
+power target open.
 
-The runs used three checkouts and one build folder.
+Runs 20 and 21 used three checkouts and one build folder.
 
 * Run 20, the flow. The repository at d556b11 with the RTL and crossing
   entry of 1.3 was cloned afresh into an empty build folder, and ``make
@@ -219,10 +221,10 @@ The steps are split below from the flow's logs.
 6. Not checked
 ==============
 
-No single checkout ran ``make signoff`` from an empty build folder to its
-end for this layout: the flow up to routing ran in the checkout of run 20,
-the ECO stage in main, and the sign-off in a clean clone of 17a405b with
-that build, as stated at the top. No second run repeated the layout.
+In runs 20 and 21 no single checkout ran ``make signoff`` from an empty
+build folder to its end: the flow up to routing ran in the checkout of run
+20, the ECO stage in main, and the sign-off in a clean clone of 17a405b
+with that build, as stated at the top. Run 22 did (section 8).
 ``make own-faults`` and ``make hold-census`` were not run. The ECO stage's
 slack floors use the flow's timer, which did not see the 1.4 ps hold change
 at FF that sign-off found.
@@ -260,3 +262,79 @@ row says otherwise.
 Line and branch coverage are 98.1% and 97.5%, mutants 90% and 90% of
 control, as in run 17. ``faults`` caught 15 of 15, the new
 ``views_1_2_1`` among them.
+
+8. Run 22, one make signoff from an empty build folder
+======================================================
+
+Run 22 cloned bf4167a afresh, gave it an empty build folder and ran ``make
+signoff`` at 8 threads, followed by ``signoff run --release`` on the same
+checkout. Commit bf4167a differs from 17a405b only in documents, run
+records, the figures in ``signoff/pending`` and comments of
+``flow/eco_apply.tcl``. The verdicts are given below, and every line of
+both runs is in ``release_1_3_rebuild_signoff.txt``.
+
+.. code-block:: text
+
+   make signoff, signoff run --record:
+   PASS  clocks       16 of 16 items passed, 482 s
+   PASS  faults       15 of 15 items passed, 387 s
+   SIGNOFF PASS feq: 30 passed; not applicable: frozen, antenna, levels, record
+
+   make signoff, own checks:
+   power      power_partial_ratio  76.3%      <=65%      fail    partial over full load
+   OWN OPEN (power_partial_ratio pending)
+
+   signoff run --release:
+   PASS  faults       17 of 17 items passed, 697 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS feq: 31 passed; not applicable: frozen, antenna, levels
+
+Detailed routing took the course that run 20's record gives, and the port
+skew ECO made the same two swaps with the same figures as in run 21.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22415.
+   [INFO DRT-0199]   Number of violations = 2583.
+   [INFO DRT-0199]   Number of violations = 1755.
+   [INFO DRT-0199]   Number of violations = 40.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO: port skew 46.62 ps at slow (u_front/u_constants/term_restart$_SDFF_PP0_) before the swap
+   ECO: clkbuf_leaf_14_clk_regs BUFx16f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_SL, port skew 46.62 -> 43.04 ps
+   ECO: clock_split_buffer_31 BUFx16f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_SL, port skew 43.04 -> 39.30 ps
+   eco_apply: 2 cells swapped
+
+The LEF, both SDC files and the four Liberty models that ``make views``
+wrote are byte-equal to the committed views of run 21, and the figures
+line of the sign-off equals that of run 21 in each of its 20 figures. The
+own checks gave the same register skew (113.4 ps), mean clock arrival
+(330.8 ps) and power ratios (9.3% idle, 76.3% partial) as run 21. The
+routed database holds the checkout's path, so its checksum cannot be
+compared with that of run 20, and the GDS, netlist and SPEF were not
+compared with those of run 21.
+
+The steps of run 22 are given below from the time stamps of its logs. The
+tree and global route ran beside other jobs of up to 6 threads, and
+detailed routing ran alone. Detailed routing took 77 minutes by its own
+count, against 178 in run 20 with the same violation counts, and the cause
+of the difference was not looked into.
+
+.. table:: Steps of run 22
+
+   ==============================  ==========  ================
+   Step                            Time        Peak memory
+   ==============================  ==========  ================
+   Synthesis                       3 min
+   Floorplan and placement         8 min
+   Clock tree and its repair       33 min
+   Global route and repair         11 min
+   Detailed route, 8 threads       81 min      26.0 GB
+   Density fill and port skew ECO  3 min
+   Final report and GDS            6 min
+   Views                           10 min
+   ``signoff run --record``        24 min
+   Own checks                      34 min
+   ``signoff run --release``       35 min
+   ==============================  ==========  ================

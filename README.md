@@ -25,22 +25,22 @@ their depth from the port, the clock gates as triangles, the dummy loads,
 the `pclk` tree in magenta, the SRAMs and the keep-out.
 
 **Status: release 1.3 (commit 17a405b) is not signed off, because it misses
-the partial-load power target and because no single `make signoff` from an
-empty build folder built its layout. The block is not complete.** The
+the partial-load power target. The block is not complete.** The
 partial-load power is 76.3% of full load at 4 bits a subcarrier against 65%
 (`runs/power_partial.rst`), so the own checks give `OWN OPEN
-(power_partial_ratio pending)`. The layout was built in stages: run 20 built
-it to the routed database from a clean checkout, run 21 reran the stages
-from density fill on, where the port skew ECO takes two clock buffers to
-their SLVT twins, and a clean checkout of 17a405b given that build folder
-took those stages as up to date. On that build, run 21's `make signoff` gave
-`SIGNOFF PASS feq: 30 passed` (`rebuilt` 7 of 7, `faults` 15 of 15) and
-`signoff run --release` gave `SIGNOFF PASS feq: 31 passed` (`faults` 17 of
-17 with the two release-only faults, `record` 22 of 22). These verdicts are
-figures of that staged build, not a sign-off (`runs/release_1_3.rst`, with
-every line in `runs/release_1_3_signoff.txt`). The commits after 17a405b
-change only documents, run records, the figures in `signoff/pending` and
-comments. The figures below come from run 21 unless a row says otherwise.
+(power_partial_ratio pending)`. Run 22 is the release run of 1.3: one `make
+signoff` on a clean checkout of bf4167a, whose design, constraint and flow
+files are those of 17a405b, rebuilt every stage into an empty build folder,
+the port skew ECO included, and gave `SIGNOFF PASS feq: 30 passed`
+(`rebuilt` 7 of 7, `faults` 15 of 15), and `signoff run --release` on the
+same checkout gave `SIGNOFF PASS feq: 31 passed` (`faults` 17 of 17 with
+the two release-only faults, `record` 22 of 22). Its hand-off views are
+byte-equal to the committed ones, which run 21 wrote, and its sign-off
+figures equal those of run 21 (`runs/release_1_3.rst`, with every line in
+`runs/release_1_3_rebuild_signoff.txt`). The commits after 17a405b change
+only documents, run records, the figures in `signoff/pending` and comments.
+The figures below come from run 21, which run 22 repeated, unless a row
+says otherwise.
 
 Release 1.3 mends three faults of the RTL of 1.2.1, each named in its
 commit with the bench case that failed on 1.2.1, and delivers an SDC and
@@ -57,10 +57,11 @@ commit. The outline was fixed from the frozen scan netlist at 52% and
 
 ## Targets and results
 
-The figures come from run 21 (clean checkout of 17a405b), recorded in
-`runs/release_1_3.rst`, `runs/release_1_3_signoff.txt` and
-`runs/signoff.csv`. The power ratios come from `make check-power` in the
-same run. The block is flat, so its flat timing is the level's own
+The figures come from run 21, recorded in `runs/release_1_3.rst`,
+`runs/release_1_3_signoff.txt` and `runs/signoff.csv`. The power ratios
+come from `make check-power` in the same run. Run 22, which rebuilt the
+layout from an empty build folder, gave the same sign-off figures and the
+same own check figures. The block is flat, so its flat timing is the level's own
 timing.
 
 | Target | Limit | Measured | Source |
@@ -139,11 +140,12 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
 
 ## Building and signing off
 
-- `make signoff` builds the layout from a clean checkout (the flow took
-  2 hours 35 minutes in run 17 and 4 hours 47 minutes in run 20 at 8
-  threads, up to 26.3 GB in detailed routing), writes the views (14
-  minutes), runs `signoff run signoff/feq.toml --record` (38
-  minutes in run 21), then the own checks (38 minutes): cells (SLVT share, gated flops, utilization, outline,
+- `make signoff` builds the layout from a clean checkout, writes the
+  views, runs `signoff run signoff/feq.toml --record` and then the own
+  checks. In run 22 at 8 threads this took 3 hours 32 minutes: the flow 2
+  hours 24 minutes with up to 26.0 GB in detailed routing, the views 10
+  minutes, the sign-off 24 minutes and the own checks 34 minutes. The own
+  checks are cells (SLVT share, gated flops, utilization, outline,
   keep-out), clocks (every register clock pin reached, mean insertion and
   skew in both modes at each corner), scan shift and chain order,
   four-state reset, the placed floorplan,
@@ -164,8 +166,8 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
   keep-out. `make views-commit` copies the LEF, both SDC files and the four
   models into `views/`, and every sign-off run compares the committed
   files with a rebuild. The committed views were written from run 21's
-  routed database, and its sign-off rebuilt them (`signoff` rebuilt, 7 of
-  7). Those of 1.2.1 are in its own checkout.
+  routed database, and run 22 wrote them again byte for byte from its own
+  layout (`signoff` rebuilt, 7 of 7). Those of 1.2.1 are in its own checkout.
 - `make power-budget` splits the power of the last `make check-power`
   run by cell, unit, clock branch and gate, with the enable duty of every
   clock gate, and `make power-nopilot` measures the burst without pilots
@@ -191,7 +193,7 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
   if the port skew improves and no corner's worst slack falls in the
   flow's timer. A twin has the same size and pins, so no wire changes, and
   `flow/eco_apply.tcl` makes the swaps on the routed database read
-  afresh. It swapped two buffers in run 21.
+  afresh. It swapped the same two buffers in runs 21 and 22.
 - Two ECO scripts stay in the tree outside the build and CI. The setup
   ECO of 1.2 (`flow/eco_setup.tcl`) swaps cells of the worst paths to
   their SLVT twins while setup at SS is under 12 ps. It runs as the
@@ -210,8 +212,6 @@ CI runs `bash .ci/run`, which installs pytest if it is missing and runs
 
 Each miss of release 1.3 against a sign-off limit stands in
 `signoff/pending` with its figure and cause. Open at this commit:
-
-- The one-command rebuild of the layout of 1.3 (status above).
 
 - Three clock targets set after release 1.2 are missed: the register skew
   (113.4 ps against 60 ps), the mean clock arrival (330.8 ps against 300
